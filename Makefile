@@ -122,15 +122,46 @@ test_layout: $(PLACED_ODB)
 SCAN_ODB       ?= $(PLACED_ODB)
 SCAN_CHAINS    ?= $(ORFS_RESULTS)/scan_chains.txt
 SCAN_SIMULATOR ?= verilator
+SCAN_OUT       ?= $(BUILD_DIR)/scan
 XCHECK_RTL     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: scan_sim xcheck
 
 # Shift and capture through the four chains of the placed netlist
 scan_sim:
-	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(BUILD_DIR)/scan \
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(SCAN_OUT) \
 	  SCAN_SIMULATOR=$(SCAN_SIMULATOR) tests/scan_sim.sh
 
 # Control outputs free of X after the reset, RTL in Icarus
 xcheck:
 	XCHECK_DIR=$(BUILD_DIR)/xcheck RTL_FILES="$(XCHECK_RTL)" tests/xcheck.sh
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole flow from the checkout to the sealed and filled GDS, then the
+# project's own checks on that build (floorplan, pads and utilization on the
+# placed database; scan shift and capture on the final netlist; clock
+# insertion delay and skew in every mode at the slow and fast corners; the
+# four-state reset check), then the sign-off run of every check in every mode
+# and corner. Every step runs even if an earlier one fails; the target fails
+# at the end if any step failed, and build/signoff/summary.txt lists them.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS = check_floorplan scan_sim_final clock_report xcheck signoff_run
+
+.PHONY: signoff signoff_run scan_sim_final
+signoff: gds
+	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/summary.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$result $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@tail -n 1 $(SIGNOFF_OUT)/signoff_run.log
+	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
+
+signoff_run:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/roscoff
+
+scan_sim_final:
+	$(MAKE) scan_sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb SCAN_OUT=$(BUILD_DIR)/scan_final

@@ -45,8 +45,11 @@ set_input_transition 1.0 $tester_inputs
 set_input_transition 0.5 [get_ports clk]
 set_input_transition 1.0 [get_ports {epoch_in spi_sclk}]
 
+# The tester changes its inputs 5 ns to 10 ns after the clk edge at the pin
+# (doc/interface.rst, test pins). The 5 ns minimum covers the clock insertion
+# delay, below 3.5 ns, so the scan inputs need no hold delay cells.
 set_input_delay  -clock clk -max 10.0 $tester_inputs
-set_input_delay  -clock clk -min 0.0  $tester_inputs
+set_input_delay  -clock clk -min 5.0  $tester_inputs
 set_output_delay -clock clk -max 10.0 $tester_outputs
 set_output_delay -clock clk -min 0.0  $tester_outputs
 

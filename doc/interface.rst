@@ -421,3 +421,10 @@ directly, the soft reset, re-lock, BIST and ``spi_cs_n`` reset terms are gated
 off, and ``dac_i[3:0]`` show the scan chain outputs. ``scan_en`` selects shift
 in the scan flip-flops and opens every clock gate. The tester holds ``rst_n``
 high while it shifts and captures, with ``clk`` at 50 ns.
+
+The tester drives every input (``adc_i``, ``adc_q``, ``adc_strobe``,
+``spi_cs_n``, ``spi_mosi`` and ``scan_en``) so that it changes between 5 ns
+and 10 ns after the rising edge of ``clk`` at its pin, and strobes the outputs
+in the last 40 ns of the 50 ns cycle (at least 10 ns after the edge). The
+5 ns hold window covers the clock insertion delay of the chip (below 3.5 ns),
+so the inputs need no hold delay cells in front of the scan flip-flops.

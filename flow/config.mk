@@ -79,10 +79,14 @@ export REMOVE_ABC_BUFFERS      = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core edges on the 0.48 um site grid and the 3.78 um row grid of the die,
-# 3334 sites by 530 rows.
-export DIE_AREA  = 0 0 2360 2760
-export CORE_AREA = 379.68 378.00 1980.00 2381.40
+# Outline of the RTL freeze: 52% utilization (standard cells after scan and
+# before the tree, plus the SRAMs, over the core) on the frozen netlist. The
+# placed cells of that netlist (673,932 um2, run route-1) and the SRAMs
+# (934,277 um2) need a core of 3,092,700 um2. The core keeps its height of
+# 530 rows (2,003.4 um) and narrows to 3,217 sites of 0.48 um (1,544.16 um),
+# 3,093,571 um2, with the same 380 um from core to die edge on all sides.
+export DIE_AREA  = 0 0 2304 2760
+export CORE_AREA = 379.68 378.00 1923.84 2381.40
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
@@ -128,8 +132,10 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
 # are moved onto the flip-flop tree and the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-export SETUP_SLACK_MARGIN     = 0.10
-export HOLD_SLACK_MARGIN      = 0.05
+# Route-1 lost 0.25 ns of setup and 0.045 ns of hold from the tree to the
+# extracted routed design with margins of 0.10 and 0.05.
+export SETUP_SLACK_MARGIN     = 0.25
+export HOLD_SLACK_MARGIN      = 0.10
 
 # ------------------------------------------------------------------------------
 # Routing

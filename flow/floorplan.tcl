@@ -155,8 +155,8 @@ set macro_plan {
   u_tb      720.00  1480.00  R0
   u_rxfb0     0.00  1663.54  R0
   u_rxfb1   476.64  1663.54  R0
-  u_txfb0   706.72     0.00  MX
-  u_txfb1  1183.36     0.00  MX
+  u_txfb0   650.40     0.00  MX
+  u_txfb1  1127.04     0.00  MX
 }
 
 set site       [[lindex [$block getRows] 0] getSite]

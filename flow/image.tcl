@@ -14,4 +14,8 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Two pixels per 5 um show the rows and the channels
-save_image -resolution 2.5 -area {0 0 2360 2760} $::env(IMAGE_FILE)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -resolution 2.5 \
+  -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  $::env(IMAGE_FILE)

@@ -64,11 +64,12 @@ modes     = ["func", "bist"]
 output_ns = [0.0, 5.0]
 load_ff   = 5000.0
 
-# Tester interface in scan mode
+# Tester interface in scan mode: inputs change 5 ns to 10 ns after the clk
+# edge at the pin (doc/interface.rst, test pins)
 [[timing.port]]
 name     = ["adc_i", "adc_q", "adc_strobe", "spi_cs_n", "spi_mosi", "scan_en"]
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name      = ["dac_i", "dac_q", "epoch_out", "status_lock", "status_irq", "spi_miso"]
@@ -83,6 +84,61 @@ load_ff   = 5000.0
 [[timing.macro_pin]]
 name   = ["pad_dac_i_*/pad", "pad_dac_q_*/pad", "pad_epoch_out/pad", "pad_status_lock/pad", "pad_status_irq/pad", "pad_spi_miso/pad"]
 reason = "the 5 pF board load is above the pad's own Liberty limit (2.1 pF at the slow corner) but inside its delay tables"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings and asynchronous inputs
+# ------------------------------------------------------------------------------
+
+# The board's epoch pulse has no phase relation to clk (doc/interface.rst).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["epoch_in"]
+to     = ["u_core.u_range_counter.u_epoch_sync.meta_q"]
+reason = "asynchronous epoch input, two-stage synchroniser in the range counter"
+
+# The SPI request and its acknowledge are toggles, each through a two-stage
+# synchroniser into the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.spi_request_toggle", "u_core.spi_acknowledge_toggle"]
+reason = "request toggle (spi_sclk to clk) and acknowledge toggle (clk to spi_sclk) of the SPI handshake"
+
+# The request word is held from its toggle until the next frame (16 serial
+# clock periods at least), and the register file takes it when the
+# synchronised request toggle changes.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.spi_request_address", "u_core.spi_request_write", "u_core.spi_request_data"]
+to     = ["u_core.fb_address", "u_core.fb_write", "u_core.fb_write_data", "u_core.u_registers.access_address_q"]
+reason = "request word held stable in spi_sclk and taken in clk on the synchronised request toggle"
+
+# The read word is held in clk from the acknowledge toggle, and the frame logic
+# loads it only when the synchronised acknowledge matches its request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.spi_read_data"]
+to     = ["u_core.u_spi.data_q", "core_spi_miso"]
+reason = "read word held stable in clk and selected in spi_sclk by the synchronised acknowledge"
+
+# rst_n clears both reset synchronisers of the clk domain and is released
+# through them.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_sys_reset_sync.stage_q", "u_core.u_dp_reset_sync.stage_q"]
+modes  = ["func", "bist"]
+reason = "chip reset into the clk domain's reset synchronisers"
+
+# The serial clock runs only inside a frame, so the spi_sclk domain takes
+# rst_n directly. The specification releases rst_n while spi_cs_n is high,
+# when that clock is stopped, so the release meets no clock edge.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi", "u_core.spi_request_address", "u_core.spi_request_write",
+          "u_core.spi_request_data", "u_core.spi_request_toggle", "core_spi_miso"]
+modes  = ["func", "bist"]
+reason = "asynchronous reset of the spi_sclk domain, released while spi_cs_n is high and the serial clock is stopped"
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -78,12 +78,14 @@ foreach row [$block getRows] {
 set density [expr {100.0 * $cell_area / $row_area}]
 
 puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
-puts [format "utilization %.1f%% (target 52%% at RTL freeze), cells over free rows %.1f%%" \
+puts [format "utilization %.1f%% (target 52%% from the RTL freeze), cells over free rows %.1f%%" \
         $utilization $density]
-if {$utilization < 40.0 || $utilization > 65.0} {
-  fail [format "utilization %.1f%% outside 40%% to 65%%" $utilization]
+# The outline of the RTL freeze gives 52% on the frozen netlist; a point
+# either way allows for the repair buffers of a new placement.
+if {$utilization < 51.0 || $utilization > 53.0} {
+  fail [format "utilization %.1f%% outside 51%% to 53%%" $utilization]
 } else {
-  pass "utilization within 40% to 65%"
+  pass "utilization within 51% to 53%"
 }
 
 # ==============================================================================
@@ -98,8 +100,8 @@ set macro_plan {
   u_tb      720.00  1480.00  R0
   u_rxfb0     0.00  1663.54  R0
   u_rxfb1   476.64  1663.54  R0
-  u_txfb0   706.72     0.00  MX
-  u_txfb1  1183.36     0.00  MX
+  u_txfb0   650.40     0.00  MX
+  u_txfb1  1127.04     0.00  MX
 }
 set minimum_channel 60.0
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
