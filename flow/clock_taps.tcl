@@ -510,3 +510,96 @@ foreach net $strengthened {
   }
 }
 utl::info FLW 47 "[llength $strengthened] clock nets strengthened, $still_slow still over $slew_limit ns"
+
+# ------------------------------------------------------------------------------
+# Clock fanout
+# ------------------------------------------------------------------------------
+
+# The library's fanout limit of 8 holds on clock nets too, and the tree
+# builder's first buffer below a gate or the SPI clock mux drove 16 in
+# route-1. Such a buffer gets twins on its own input net, and the loads are
+# shared out in strips along the longer side of their spread, eight at most
+# to a buffer. A twin drives the same kind of load as the buffer it copies,
+# so the arrival below it changes little. Repeated until no net is over,
+# since a twin adds a load to the net above.
+set fanout_limit 8
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set twins 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [clock_loads $net]] <= $fanout_limit} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [is_tree_cell $driver]} {
+      lappend over $net $driver
+    } else {
+      utl::warn FLW 48 "clock net [$net getName] drives [llength [clock_loads $net]] pins from a cell that is not a tree buffer"
+    }
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  foreach {net driver} $over {
+    set loads [clock_loads $net]
+    set places {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      lappend places [list $iterm $x $y]
+    }
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set places [lsort -real -index $index $places]
+    set groups [expr {int(ceil([llength $places] / double($fanout_limit)))}]
+    set size   [expr {int(ceil([llength $places] / double($groups)))}]
+    set input_net [[$driver findITerm A] getNet]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $places [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x [expr {round([mean [lmap place $members {lindex $place 1}]])}]
+      set y [expr {round([mean [lmap place $members {lindex $place 2}]])}]
+      if {$group == 0} {
+        $driver setLocation $x $y
+        continue
+      }
+      set twin   [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin$group]
+      set output [odb::dbNet_create $block [$net getName]_twin$group]
+      $output setSigType CLOCK
+      [$twin findITerm A] connect $input_net
+      [$twin findITerm X] connect $output
+      foreach place $members {
+        set iterm [lindex $place 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+  }
+}
+set still_over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $fanout_limit} {
+    incr still_over
+    utl::warn FLW 49 "clock net [$net getName] still drives [llength [clock_loads $net]] pins"
+  }
+}
+utl::info FLW 50 "$twins clock buffer twins added, $still_over clock nets still over $fanout_limit loads"

@@ -105,6 +105,10 @@ export MACRO_HALO = 20
 # correlator and ACS area than at 0.60, for 9% more wire and the same
 # congestion estimate in global placement.
 export PLACE_DENSITY          = 0.50
+# Design repair keeps 30% below the capacitance limits and 20% below the slew
+# limits: route-1's extracted wires took SRAM outputs 51% over their 64 fF.
+export CAP_MARGIN             = 30
+export SLEW_MARGIN            = 20
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
@@ -122,8 +126,12 @@ export SCAN_RTL_FILES         = $(VERILOG_FILES)
 # 150, 200 and 250.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
+# Leaves reach 80 um across at most: route-1's leaves beside TB spanned 270
+# um across the macro and reached their sinks with 210 ps of slew.
+export CTS_CLUSTER_DIAMETER = 80
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                          -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                           -distance_between_buffers $(CTS_BUF_DISTANCE) \
                           -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
                           -sink_clustering_buffer sg13g2_buf_8
