@@ -148,9 +148,9 @@ xcheck:
 # and corner. Every step runs even if an earlier one fails; the target fails
 # at the end if any step failed, and build/signoff/summary.txt lists them.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS = check_floorplan scan_sim_final clock_report xcheck signoff_run
+SIGNOFF_STEPS = check_floorplan scan_sim_final clock_report xcheck signoff_run ir_map
 
-.PHONY: signoff signoff_run scan_sim_final
+.PHONY: signoff signoff_run scan_sim_final ir_map
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/summary.txt
 	@for step in $(SIGNOFF_STEPS); do \
@@ -165,3 +165,10 @@ signoff_run:
 
 scan_sim_final:
 	$(MAKE) scan_sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb SCAN_OUT=$(BUILD_DIR)/scan_final
+
+# Map of the static drop on VDD and VSS from the pin voltages of the sign-off
+# check 'ir', at the typical corner's 1.2 V, on a scale up to the 1.6% limit
+IR_DIR ?= $(SIGNOFF_OUT)/roscoff/ir
+ir_map:
+	$(PYTHON) flow/ir_map.py --die $(wordlist 3,4,$(DIE_AREA)) --supply 1.2 --limit-pct 1.6 \
+	  --pixel 8 --out $(BUILD_DIR)/ir_map.png VDD=$(IR_DIR)/VDD.voltage.csv VSS=$(IR_DIR)/VSS.voltage.csv
