@@ -148,9 +148,9 @@ xcheck:
 # and corner. Every step runs even if an earlier one fails; the target fails
 # at the end if any step failed, and build/signoff/summary.txt lists them.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS = check_floorplan scan_sim_final clock_report xcheck signoff_run ir_map
+SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
 
-.PHONY: signoff signoff_run scan_sim_final ir_map
+.PHONY: signoff signoff_run scan_sim_final ir_map check_layers
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/summary.txt
 	@for step in $(SIGNOFF_STEPS); do \
@@ -159,6 +159,10 @@ signoff: gds
 	done
 	@tail -n 1 $(SIGNOFF_OUT)/signoff_run.log
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
+
+# Signal wires on Metal5 and below, ports above only on the bond pads
+check_layers:
+	CHECK_ODB=$(ORFS_RESULTS)/6_final.odb openroad -exit -no_splash -no_init tests/check_layers.tcl
 
 signoff_run:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/roscoff

@@ -279,3 +279,15 @@ that called for it.
        still capture the macro's power-up contents, so the scan simulation
        leaves them unjudged.
      - ``make scan_sim``
+   * - C3
+     - In the first routed layout (run ``route-1``) mode ``shift`` failed
+       hold by up to 1.28 ns at the slow corner on the paths from the tester
+       inputs to the first flip-flops of the chains: the constraints let the
+       tester change its inputs right at the ``clk`` edge, while the clock
+       reaches the flip-flops 1.9 ns after it.
+     - moderate
+     - The tester changes its inputs 5 ns to 10 ns after the rising edge of
+       ``clk`` at the pin (``doc/interface.rst``, test pins), which covers the
+       3.5 ns insertion limit. ``constraints/shift.sdc`` and the shift port
+       entry in ``signoff/roscoff.toml`` give the 5 ns minimum input delay.
+     - ``signoff`` hold slack of mode ``shift``

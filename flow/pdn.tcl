@@ -104,12 +104,17 @@ foreach cell [get_cells -hier *u_macro] {
 # Only the core supply pads feed the ring. Each gets a 20 um strap from its
 # own pin to the core edge, on TopMetal2 at the west and east and on
 # TopMetal1 at the north and south, so that it crosses the ring sides at a
-# right angle. The existing-shapes grid adds the vias to its own ring.
+# right angle. The existing-shapes grid adds the vias to its own ring. The
+# pad's core pin is a 3 um band along its inner edge on every layer, and the
+# strap overlaps that band only: deeper in, the pad's own IO supply buses
+# run across it on TopMetal1 (a strap that reached 40 um in shorted VDD to
+# the IO ground in run route-1).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set half  [expr {10 * $dbu}]
 set reach [expr {5 * $dbu}]
+set pin_depth [expr {3 * $dbu}]
 
 foreach {master pin net} {sg13g2_IOPadVdd vdd VDD sg13g2_IOPadVss vss VSS} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
@@ -119,17 +124,17 @@ foreach {master pin net} {sg13g2_IOPadVdd vdd VDD sg13g2_IOPadVss vss VSS} {
     set centre_x [expr {([$pad xMin] + [$pad xMax]) / 2}]
     set centre_y [expr {([$pad yMin] + [$pad yMax]) / 2}]
     if {[$pad xMax] <= [$core xMin]} {
-      set strap [list TopMetal2 [expr {[$pad xMax] - 40 * $dbu}] [expr {$centre_y - $half}] \
+      set strap [list TopMetal2 [expr {[$pad xMax] - $pin_depth}] [expr {$centre_y - $half}] \
                    [expr {[$core xMin] - $reach}] [expr {$centre_y + $half}]]
     } elseif {[$pad xMin] >= [$core xMax]} {
       set strap [list TopMetal2 [expr {[$core xMax] + $reach}] [expr {$centre_y - $half}] \
-                   [expr {[$pad xMin] + 40 * $dbu}] [expr {$centre_y + $half}]]
+                   [expr {[$pad xMin] + $pin_depth}] [expr {$centre_y + $half}]]
     } elseif {[$pad yMax] <= [$core yMin]} {
-      set strap [list TopMetal1 [expr {$centre_x - $half}] [expr {[$pad yMax] - 40 * $dbu}] \
+      set strap [list TopMetal1 [expr {$centre_x - $half}] [expr {[$pad yMax] - $pin_depth}] \
                    [expr {$centre_x + $half}] [expr {[$core yMin] - $reach}]]
     } else {
       set strap [list TopMetal1 [expr {$centre_x - $half}] [expr {[$core yMax] + $reach}] \
-                   [expr {$centre_x + $half}] [expr {[$pad yMin] + 40 * $dbu}]]
+                   [expr {$centre_x + $half}] [expr {[$pad yMin] + $pin_depth}]]
     }
     lassign $strap layer x1 y1 x2 y2
     odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
