@@ -127,7 +127,8 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core.u_sys_reset_sync.stage_q", "u_core.u_dp_reset_sync.stage_q"]
 modes  = ["func", "bist"]
-reason = "chip reset into the clk domain's reset synchronisers"
+gated_by = ["u_core.bist_busy", "u_core.u_reset_control.counting_q"]
+reason = "chip reset into the clk domain's reset synchronisers; the datapath one is also cleared synchronously by the soft reset, re-lock and BIST terms"
 
 # The serial clock runs only inside a frame, so the spi_sclk domain takes
 # rst_n directly. The specification releases rst_n while spi_cs_n is high,
@@ -135,8 +136,10 @@ reason = "chip reset into the clk domain's reset synchronisers"
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_core.u_spi", "u_core.spi_request_address", "u_core.spi_request_write",
-          "u_core.spi_request_data", "u_core.spi_request_toggle", "core_spi_miso"]
+to     = ["u_core.u_spi.edge_count_q", "u_core.u_spi.header_q", "u_core.u_spi.data_q",
+          "u_core.u_spi.u_acknowledge_sync.meta_q", "u_core.u_spi.acknowledge_synced",
+          "u_core.spi_request_address", "u_core.spi_request_write", "u_core.spi_request_data",
+          "u_core.spi_request_toggle", "core_spi_miso"]
 modes  = ["func", "bist"]
 reason = "asynchronous reset of the spi_sclk domain, released while spi_cs_n is high and the serial clock is stopped"
 
