@@ -291,3 +291,16 @@ that called for it.
        3.5 ns insertion limit. ``constraints/shift.sdc`` and the shift port
        entry in ``signoff/roscoff.toml`` give the 5 ns minimum input delay.
      - ``signoff`` hold slack of mode ``shift``
+   * - C4
+     - The sign-off comparison of the routed netlist with the RTL (run
+       ``route-1``) found 170 registers of the RTL without a partner:
+       synthesis had merged equal registers, among them the 96 bits of the
+       BIST data registers, which always hold one value, and the one-cycle
+       delays of the correlators' shift strobe. The comparison then failed on
+       901 registers and 250 SRAM pins in their fan-out.
+     - minor
+     - ``mbist`` holds the March data background in one flip-flop and drives
+       every data bit of the seven SRAMs from it. ``flow/synth.tcl`` marks
+       every register keep, so that synthesis merges none (76 flip-flops
+       more).
+     - ``signoff`` checks ``rtl`` and ``equiv``; the bench's BIST run

@@ -80,13 +80,13 @@ export REMOVE_ABC_BUFFERS      = 1
 # ------------------------------------------------------------------------------
 
 # Outline of the RTL freeze: 52% utilization (standard cells after scan and
-# before the tree, plus the SRAMs, over the core) on the frozen netlist. The
-# placed cells of that netlist (673,932 um2, run route-1) and the SRAMs
-# (934,277 um2) need a core of 3,092,700 um2. The core keeps its height of
-# 530 rows (2,003.4 um) and narrows to 3,217 sites of 0.48 um (1,544.16 um),
-# 3,093,571 um2, with the same 380 um from core to die edge on all sides.
-export DIE_AREA  = 0 0 2304 2760
-export CORE_AREA = 379.68 378.00 1923.84 2381.40
+# before the tree, plus the SRAMs, over the core) on the frozen netlist. Its
+# placed cells (683,334 um2, run freeze-place) and the SRAMs (934,277 um2)
+# need a core of 3,110,790 um2. The core keeps its height of 530 rows
+# (2,003.40 um) and is 3,235 sites of 0.48 um wide (1,552.80 um), 3,110,880
+# um2, with about 380 um from core to die edge on every side.
+export DIE_AREA  = 0 0 2312.64 2760
+export CORE_AREA = 379.68 378.00 1932.48 2381.40
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Run by 'make gds' as: klayout -n sg13g2 -zz -r flow/gds_seal.py
-#   -rd input=MERGED.gds -rd output=SEALED.gds -rd die="0 0 2304 2760"
+#   -rd input=MERGED.gds -rd output=SEALED.gds -rd die="0 0 2312.64 2760"
 
 import pya
 

@@ -10,10 +10,21 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
+# The registers are marked keep before any optimisation, so that synthesis
+# does not merge equal registers into one flip-flop. Merged, a few
+# flip-flops served the shift strobes of all thirty correlators across the
+# bank, and one the step pipelines of both loop filters, and the 76 registers
+# merged away had no partner in sign-off's comparison with the RTL (run
+# route-1, runs/signoff-route-1.rst).
+synth -flatten -top $::env(DESIGN_NAME) -run :coarse
+yosys proc
+yosys flatten
+setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$aldff
+
 # Booth multipliers and Kogge-Stone carry chains: with ripple carries the
 # 32-bit phase accumulators and the tag counters missed by 2 to 3 ns at the
 # first placement.
-synth -flatten -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -top $::env(DESIGN_NAME)
+synth -flatten -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -top $::env(DESIGN_NAME) -run coarse:
 chformal -remove
 delete t:\$print
 opt -purge

@@ -71,6 +71,13 @@ module mbist (
 
   logic expect_q;
 
+  // March data background: every bit of a write carries the same value, so
+  // one flip-flop drives all data inputs of the seven SRAMs.
+  logic background_q;
+
+  assign bist_din    = {32{background_q}};
+  assign tb_bist_din = {64{background_q}};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q       <= IDLE;
@@ -86,9 +93,8 @@ module mbist (
       bist_wen      <= 1'b0;
       bist_ren      <= 1'b0;
       bist_addr     <= 10'd0;
-      bist_din      <= 32'd0;
+      background_q  <= 1'b0;
       tb_bist_men   <= 1'b0;
-      tb_bist_din   <= 64'd0;
       expect_q      <= 1'b0;
     end else begin
       complete    <= 1'b0;
@@ -122,9 +128,8 @@ module mbist (
           bist_wen    <= !issue_read;
           bist_ren    <= issue_read;
           bist_addr   <= address_q;
-          bist_din    <= {32{write_value}};
+          background_q <= write_value;
           tb_bist_men <= (address_q[9:8] == 2'd0);
-          tb_bist_din <= {64{write_value}};
           expect_q    <= read_expect;
 
           if (element_reads && element_writes) begin

@@ -1,0 +1,129 @@
+.. ============================================================================
+.. signoff-route-1.rst
+.. Sign-off checks on the route-1 layout, before the first full run
+.. ============================================================================
+
+========================================================
+Run record: sign-off checks on the route-1 layout
+========================================================
+
+The layout of run ``route-1`` (``route-1.rst``) was put through every check of
+``signoff run signoff/roscoff.toml`` except ``lock``, ``bench``, ``coverage``
+and ``mutants`` (which CI runs on every commit), with ``--only`` and 6 cores,
+on the configuration of commit 12ade69. The run is therefore no sign-off
+(verdict PARTIAL). It was made to find every kind of miss before the first
+full ``make signoff``, and each fix below went into that run.
+
+1 Results
+=========
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  placement    3 of 3 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 47 s
+   PASS  antenna      1 of 1 items passed, 93 s
+   FAIL  crossings    3 of 6 items passed, 150 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   PASS  parasitics   3 of 3 items passed, 248 s
+   FAIL  electrical   4 of 28 items passed, 250 s
+   FAIL  slack        50 of 57 items passed, 262 s
+   PASS  corners      15 of 15 items passed, 266 s
+   PASS  grid         11 of 11 items passed, 278 s
+   PASS  macros       11 of 11 items passed, 282 s
+   PASS  exceptions   3 of 3 items passed, 601 s
+   FAIL  clocks       18 of 21 items passed, 602 s
+   PASS  constrained  26 of 26 items passed, 603 s
+   PASS  sdc          33 of 33 items passed, 695 s
+   FAIL  routing      3 of 5 items passed, 744 s
+   PASS  power        4 of 4 items passed, 745 s
+   PASS  ir           2 of 2 items passed, 923 s
+   PASS  gatesim      22 of 22 items passed, 957 s
+   FAIL  lvs          24 of 25 items passed, 2185 s
+   FAIL  rtl          4 of 6 items passed, 2645 s
+
+2 Misses, causes and fixes
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check and tool line
+     - Cause
+     - Fix (commit)
+   * - ``slack``: ``hold/shift/slow_1p08V_125C: -1.2772 ns ... adc_i[0] to
+       ...front_q[23]$_DFF_PN0_/SCD; 29 of 17493 endpoints miss``
+     - The shift constraints let the tester change its inputs at the clock
+       edge, 0 ns, and the clock reaches the flip-flops 1.9 ns later.
+     - The tester changes inputs 5 to 10 ns after the edge
+       (``doc/interface.rst``, design review C3) (12ade69)
+   * - ``slack``: ``setup/func/slow_1p08V_125C: -0.22667 ns,
+       u_core.u_rxfb1.u_macro/A_DOUT[19] to
+       u_core.rxfb1_bist_dout[19]$_DFFE_PN0P_/D``; ``hold/func/fast:
+       -0.001451 ns`` into ``u_rxfb1`` ``A_DIN[26]``
+     - The repair margins (0.10 ns setup, 0.05 ns hold) were smaller than
+       what routing and extraction took away.
+     - Margins 0.25 ns and 0.10 ns (12ade69)
+   * - ``electrical``: ``slew ... pad_test_mode/p2c 2.533 ns (at most
+       1.2)``, 61 pins
+     - ``test_mode`` is held at 0 by case analysis in the flow, so the
+       resizer never buffered its 139 pins.
+     - ``place_repair.tcl`` repairs that net with the case analysis lifted
+       (5c7c547)
+   * - ``electrical``: ``capacitance ... u_core.u_rxfb0.u_macro/A_DOUT[30]
+       96.77 fF (at most 64)``, ``rxfb0_bist_dout[23] ... 326.9 fF (at most
+       300)``
+     - Extracted wire capacitance above the global-route estimate.
+     - ``CAP_MARGIN`` 30 and ``SLEW_MARGIN`` 20 (5c7c547)
+   * - ``electrical``: ``fanout ... clkbuf_0_u_core.spi_clock/X 16 (at most
+       8)`` and two correlator clock roots
+     - The tree builder's first buffer below a small tree drives all its
+       leaf buffers.
+     - Tree buffers over eight loads get twins on their input net
+       (``clock_taps.tcl``, 5c7c547)
+   * - ``clocks``: ``slew/func/typ_1p20V_25C: 210.71 ps (at most 150),
+       u_core.rxfb0_bist_dout[31]$_DFFE_PN0P_/CLK; 75 of 5641 pins over``
+     - Leaf clusters beside TB spanned up to 280 um, across the macro.
+     - Leaves at most 80 um across (``CTS_CLUSTER_DIAMETER``, 5c7c547)
+   * - ``routing``: ``shorts: VDD to VSS on TopMetal1 at 504.000 2451.000
+       um``; ``lvs``: ``shorts: VDD [_28037_/VDD] with VSS [_28037_/VSS]``
+     - The supply pad straps reached 40 um into the pads, across the pads'
+       own IO ground bus on TopMetal1.
+     - Straps overlap only the pads' 3 um core pin band (1962455)
+   * - ``routing``: ``top_layer: 53 nets above Metal5: adc_i[0] on TopMetal2
+       at 105.000 1601.000 um ...``
+     - The 53 signal ports are pins on the bond pads, which are TopMetal2 by
+       construction; no signal wire lies above Metal5.
+     - None in the design. Listed as a ``tool:`` item;
+       ``tests/check_layers.tcl`` stands in (1962455)
+   * - ``crossings``: ``192 crossings with no [[crossing]] entry``
+     - No entries yet.
+     - ``[[crossing]]`` entries for ``epoch_in``, the SPI toggles, the held
+       request and read words and ``rst_n`` (12ade69, d28ed3b); 12 of 12
+       items pass on this netlist
+   * - ``rtl``: ``registers: 901 of 5773 registers' next states differ from
+       the RTL``; ``macros: 250 of 1230 macro inputs differ``; ``note: 170
+       registers of the RTL have no partner``
+     - Synthesis merges 170 registers into equal ones (sign-extension bits of
+       the loop filters, BIST data bits, the correlators' shift strobe
+       delays). Their fan-out was compared from start states in which the
+       merged bits differ.
+     - See section 3
+
+3 The rtl check
+===============
+
+``equiv`` proves the final netlist equal to the synthesised one, and
+``gatesim`` passes all eleven bench runs on both netlists from three random
+starts and from all ones, so the netlist does what the RTL does from reset.
+The ``rtl`` check compares register by register from matching start states,
+and the 170 registers that synthesis merged have no partner, so their copies
+in the RTL start free. The points listed as differing (99) or unmatched
+(802 registers, 250 macro pins) in the check's ``points.txt`` are all in the
+fan-out of merged registers: the carrier and code loop filters, the
+correlators' front registers (behind the merged shift strobe delays), the
+Viterbi branch metrics (behind the merged encoder symbol bits), the
+turnaround and the SRAMs' BIST data inputs. The 136 undecided points (mixer
+and turnaround products) rest on the check's random runs.
