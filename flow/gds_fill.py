@@ -39,6 +39,15 @@ def flatten_cells(names):
 kit_fill = [cell.name for cell in layout.each_cell() if cell.name.endswith("_FILL_CELL")]
 print(f"{flatten_cells(kit_fill)} kit fill cells flattened into {top.name}")
 
+# The kit's Metal1 to Metal5 fill (1 um and 4 um squares, 2 um apart, 0.42 um
+# from metal) fits few shapes between the routed wires: in run route-1,
+# Metal2 held 14% wires and 2% fill over the 800 um windows across the core,
+# against the kit's minimum of 25% (M1Fil.h to M5Fil.h failed in 23 windows).
+# It is replaced by the finer fill below; the kit's TopMetal fill stays.
+METALS = ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5"))
+for number, name in METALS:
+    top.shapes(layout.layer(number, 22)).clear()
+
 # ------------------------------------------------------------------------------
 # Free area inside the seal ring
 # ------------------------------------------------------------------------------
@@ -75,6 +84,52 @@ top.fill_region(free, tile.cell_index(), pya.Box(0, 0, um(5.0), um(5.0)), pya.Po
 flatten_cells([tile.name])
 tiles = top.shapes(layout.layer(1, 22)).size()
 print(f"{tiles} Activ and GatPoly fill tiles in {free.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
+
+# ------------------------------------------------------------------------------
+# Metal1 to Metal5 fill
+# ------------------------------------------------------------------------------
+
+# Fill goes everywhere inside the seal ring at 0.50 um from the layer's own
+# shapes (MFil.c: 0.42 um), 1.0 um from TRANS (MFil.d), and clear of the
+# nofill and slit layers. The free area is cut into squares of 3.0 um on a
+# 4.0 um pitch, 1.0 um apart (MFil.b: 0.42 um), and pieces narrower than
+# 1.0 um (MFil.a1) are dropped by an opening of 0.5 um. Squares fill 56% of
+# free area, so an empty window stays below the 75% maximum (MFil.k), and no
+# shape is wider than 5 um (MFil.a2).
+fill_square = um(3.0)
+fill_pitch = um(4.0)
+trans = pya.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(um(1.0))
+no_fill = pya.Region(top.begin_shapes_rec(layout.layer(160, 0)))
+
+grid_cell = layout.create_cell("roscoff_metal_grid")
+grid_cell.shapes(layout.layer(255, 0)).insert(pya.Box(0, 0, fill_square, fill_square))
+grid_region = pya.Region()
+area_box = inside.bbox()
+origin_x = area_box.left - area_box.left % fill_pitch
+origin_y = area_box.bottom - area_box.bottom % fill_pitch
+columns = (area_box.width() + 2 * fill_pitch) // fill_pitch
+rows = (area_box.height() + 2 * fill_pitch) // fill_pitch
+for column in range(columns):
+    x = origin_x + column * fill_pitch
+    grid_region.insert(pya.Box(x, origin_y, x + fill_square, origin_y + rows * fill_pitch))
+stripes_y = pya.Region()
+for row in range(rows):
+    y = origin_y + row * fill_pitch
+    stripes_y.insert(pya.Box(origin_x, y, origin_x + columns * fill_pitch, y + fill_square))
+grid_region = grid_region & stripes_y
+layout.delete_cell(grid_cell.cell_index())
+
+for number, name in METALS:
+    blocked = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
+    blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 2)))
+    blocked = blocked.sized(um(0.5))
+    blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 23)))
+    blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 24))).sized(um(0.5))
+    metal_free = (inside - blocked - trans - no_fill).sized(-um(0.5)).sized(um(0.5))
+    fill = (metal_free & grid_region).sized(-um(0.5)).sized(um(0.5))
+    fill = fill.merged()
+    top.shapes(layout.layer(number, 22)).insert(fill)
+    print(f"{name} fill: {fill.count()} shapes, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
 
 # ------------------------------------------------------------------------------
 # Densities
