@@ -93,7 +93,6 @@ export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL       = $(FLOW_DIR)/pdn_bond_vias.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 export MACRO_HALO = 20

@@ -89,35 +89,50 @@ print(f"{tiles} Activ and GatPoly fill tiles in {free.area() * dbu * dbu / 1e6:.
 # Metal1 to Metal5 fill
 # ------------------------------------------------------------------------------
 
-# Fill goes everywhere inside the seal ring at 0.50 um from the layer's own
-# shapes (MFil.c: 0.42 um), 1.0 um from TRANS (MFil.d), and clear of the
-# nofill and slit layers. The free area is cut into squares of 3.0 um on a
-# 4.0 um pitch, 1.0 um apart (MFil.b: 0.42 um), and pieces narrower than
-# 1.0 um (MFil.a1) are dropped by an opening of 0.5 um. Squares fill 56% of
-# free area, so an empty window stays below the 75% maximum (MFil.k), and no
-# shape is wider than 5 um (MFil.a2).
+# Fill goes inside the seal ring at 0.50 um from the layer's own shapes
+# (MFil.c: 0.42 um), 1.0 um from TRANS (MFil.d), clear of the nofill and slit
+# layers and of the pad ring's cells. The free area is cut into squares of
+# 3.0 um, 1.0 um or more apart (MFil.b: 0.42 um), and only whole rectangles
+# at least 1.0 um wide are kept (MFil.a1), none wider than 5 um (MFil.a2).
+# Over the core, where the routing leaves narrow gaps, the squares stand on a
+# 4.0 um pitch (56% of the free area); outside it on a 4.6 um pitch (43%).
+# The kit holds each layer to 35% to 60% over the chip and 25% to 75% in any
+# 800 um square (M*.j, M*.k, MFil.h, MFil.k); a trial on the route-1 GDS with
+# 4.0 um everywhere reached 60.03% on Metal4 over the chip.
 fill_square = um(3.0)
-fill_pitch = um(4.0)
+io_cells = pya.Region()
+core_cells = pya.Box()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        io_cells.insert(instance.bbox())
+    elif name.startswith("sg13g2_") or name.startswith("RM_IHPSG13"):
+        core_cells += instance.bbox()
+print(f"core cells span ({core_cells.left * dbu:.2f}, {core_cells.bottom * dbu:.2f}) to "
+      f"({core_cells.right * dbu:.2f}, {core_cells.top * dbu:.2f}) um")
+core_region = pya.Region(core_cells)
 trans = pya.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(um(1.0))
 no_fill = pya.Region(top.begin_shapes_rec(layout.layer(160, 0)))
 
-grid_cell = layout.create_cell("roscoff_metal_grid")
-grid_cell.shapes(layout.layer(255, 0)).insert(pya.Box(0, 0, fill_square, fill_square))
-grid_region = pya.Region()
-area_box = inside.bbox()
-origin_x = area_box.left - area_box.left % fill_pitch
-origin_y = area_box.bottom - area_box.bottom % fill_pitch
-columns = (area_box.width() + 2 * fill_pitch) // fill_pitch
-rows = (area_box.height() + 2 * fill_pitch) // fill_pitch
-for column in range(columns):
-    x = origin_x + column * fill_pitch
-    grid_region.insert(pya.Box(x, origin_y, x + fill_square, origin_y + rows * fill_pitch))
-stripes_y = pya.Region()
-for row in range(rows):
-    y = origin_y + row * fill_pitch
-    stripes_y.insert(pya.Box(origin_x, y, origin_x + columns * fill_pitch, y + fill_square))
-grid_region = grid_region & stripes_y
-layout.delete_cell(grid_cell.cell_index())
+
+def square_grid(pitch, area):
+    box = area.bbox()
+    left = box.left - box.left % pitch
+    bottom = box.bottom - box.bottom % pitch
+    columns = (box.right - left) // pitch + 1
+    rows = (box.top - bottom) // pitch + 1
+    upright = pya.Region()
+    for column in range(columns):
+        x = left + column * pitch
+        upright.insert(pya.Box(x, bottom, x + fill_square, bottom + rows * pitch))
+    across = pya.Region()
+    for row in range(rows):
+        y = bottom + row * pitch
+        across.insert(pya.Box(left, y, left + columns * pitch, y + fill_square))
+    return (upright & across) & area
+
+
+grid_region = square_grid(um(4.0), core_region) + square_grid(um(4.6), inside - core_region)
 
 for number, name in METALS:
     blocked = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
@@ -125,9 +140,13 @@ for number, name in METALS:
     blocked = blocked.sized(um(0.5))
     blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 23)))
     blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 24))).sized(um(0.5))
-    metal_free = (inside - blocked - trans - no_fill).sized(-um(0.5)).sized(um(0.5))
-    fill = (metal_free & grid_region).sized(-um(0.5)).sized(um(0.5))
-    fill = fill.merged()
+    metal_free = inside - blocked - trans - no_fill - io_cells.sized(um(1.0))
+    pieces = (metal_free & grid_region) & metal_free
+    fill = pya.Region()
+    for polygon in pieces.each_merged():
+        box = polygon.bbox()
+        if polygon.is_box() and min(box.width(), box.height()) >= um(1.0):
+            fill.insert(box)
     top.shapes(layout.layer(number, 22)).insert(fill)
     print(f"{name} fill: {fill.count()} shapes, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
 
