@@ -92,13 +92,17 @@ print(f"{tiles} Activ and GatPoly fill tiles in {free.area() * dbu * dbu / 1e6:.
 # Fill goes inside the seal ring at 0.50 um from the layer's own shapes
 # (MFil.c: 0.42 um), 1.0 um from TRANS (MFil.d), clear of the nofill and slit
 # layers and of the pad ring's cells. The free area is cut into squares of
-# 3.0 um, 1.0 um or more apart (MFil.b: 0.42 um), and only whole rectangles
-# at least 1.0 um wide are kept (MFil.a1), none wider than 5 um (MFil.a2).
+# 3.0 um, 1.0 um or more apart (MFil.b: 0.42 um). Parts narrower than 1.0 um
+# go by an opening of 0.5 um (MFil.a1), the result is cut back to the free
+# area, and pieces with slanted edges (at the pad ring's 45-degree corners)
+# are dropped; none is wider than 3 um (MFil.a2: 5 um).
 # Over the core, where the routing leaves narrow gaps, the squares stand on a
-# 4.0 um pitch (56% of the free area); outside it on a 4.6 um pitch (43%).
-# The kit holds each layer to 35% to 60% over the chip and 25% to 75% in any
-# 800 um square (M*.j, M*.k, MFil.h, MFil.k); a trial on the route-1 GDS with
-# 4.0 um everywhere reached 60.03% on Metal4 over the chip.
+# 4.0 um pitch (56% of the free area), 3.6 um on Metal2 (69%); outside it on
+# 4.6 um (43%), 4.0 um on Metal2. The kit holds each layer to 35% to 60% over
+# the chip and 25% to 75% in any 800 um square (M*.j, M*.k, MFil.h, MFil.k).
+# Trials on the route-1 GDS: 4.0 um everywhere took Metal4 to 60.03% over the
+# chip; 4.0 and 4.6 um left Metal2 at 31.2% with five 800 um squares under
+# 25%.
 fill_square = um(3.0)
 io_cells = pya.Region()
 core_cells = pya.Box()
@@ -132,21 +136,28 @@ def square_grid(pitch, area):
     return (upright & across) & area
 
 
-grid_region = square_grid(um(4.0), core_region) + square_grid(um(4.6), inside - core_region)
+# Pitches over the core and outside it, by layer. Metal2 carries the most
+# routing and keeps the narrowest gaps, so it gets the densest squares.
+PITCHES = {8: (4.0, 4.6), 10: (3.6, 4.0), 30: (4.0, 4.6), 50: (4.0, 4.6), 67: (4.0, 4.6)}
+grids = {}
+for core_pitch, outer_pitch in set(PITCHES.values()):
+    grids[(core_pitch, outer_pitch)] = (square_grid(um(core_pitch), core_region) +
+                                        square_grid(um(outer_pitch), inside - core_region))
 
 for number, name in METALS:
+    grid_region = grids[PITCHES[number]]
     blocked = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
     blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 2)))
     blocked = blocked.sized(um(0.5))
     blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 23)))
     blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 24))).sized(um(0.5))
     metal_free = inside - blocked - trans - no_fill - io_cells.sized(um(1.0))
-    pieces = (metal_free & grid_region) & metal_free
+    pieces = (metal_free & grid_region).sized(-um(0.5)).sized(um(0.5)) & metal_free
     fill = pya.Region()
     for polygon in pieces.each_merged():
         box = polygon.bbox()
-        if polygon.is_box() and min(box.width(), box.height()) >= um(1.0):
-            fill.insert(box)
+        if polygon.is_rectilinear() and min(box.width(), box.height()) >= um(1.0):
+            fill.insert(polygon)
     top.shapes(layout.layer(number, 22)).insert(fill)
     print(f"{name} fill: {fill.count()} shapes, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
 
