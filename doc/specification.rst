@@ -847,9 +847,9 @@ West middle      x 0 to 700, y 400 to 1600      correlator bank between and east
 ACQ1, ACQ0       (120, 460) MX, (120, 1200) R0  pins facing the correlator bank
 Centre           x 700 to 1250, y 400 to 1480   tracking channel, loops, code NCO and generators, ACS array under TB
 TB               (720, 1480) R0                 pins facing the ACS array
-East middle      x 1250 to 1600, y 400 to 1480  turnaround, tx NCO, encoder, modulator and DAC registers beside the east pads
-North band       y 1663.5 to 2000               RXFB0 (0, 1663.54) and RXFB1 (476.64, 1663.54) at R0, SPI, register file and BIST at x 893 to 1600
-South band       y 0 to 336.5                   TXFB0 (706.72, 0) and TXFB1 (1183.36, 0) at MX, range counter at x 0 to 700
+East middle      x 1250 to 1552, y 400 to 1480  turnaround, tx NCO, encoder, modulator and DAC registers beside the east pads
+North band       y 1663.5 to 2000               RXFB0 (0, 1663.54) and RXFB1 (476.64, 1663.54) at R0, SPI, register file and BIST at x 893 to 1552
+South band       y 0 to 336.5                   TXFB0 (650.40, 0) and TXFB1 (1127.04, 0) at MX, range counter at x 0 to 700
 ===============  =============================  ==================================================================================================
 
 Channels between macros are at least 60 um, and each macro has a 20 um halo.
@@ -891,7 +891,8 @@ are marked as estimates.
 
 Utilization is the standard-cell area after scan insertion and before clock
 tree synthesis, plus the macro area, over the core area. It is fixed at 52% at
-RTL freeze. The core size follows from it, as listed below.
+RTL freeze. The core size follows from it, as listed below; the figures of
+the frozen netlist come from the placement of run ``freeze-place``.
 
 ======================================  =======================================================================
 Item                                    Value
@@ -899,9 +900,9 @@ Item                                    Value
 ACQ0, ACQ1, RXFB0, RXFB1, TXFB0, TXFB1  6 x 416.64 x 336.46 um = 0.841 mm2
 TB                                      784.48 x 118.78 um = 0.093 mm2
 SRAMs                                   0.934 mm2
-Standard cells after scan insertion     0.73 mm2 (estimate)
-Core at 52%                             (0.934 + 0.73) / 0.52 = 3.20 mm2
-Core outline                            1.60 x 2.00 mm (1,600.32 x 2,003.40 um on the site and row grid, 51.9%)
+Standard cells after scan insertion     0.683 mm2 (683,334 um2 placed, frozen netlist)
+Core at 52%                             (0.934 + 0.683) / 0.52 = 3.111 mm2
+Core outline                            1,552.80 x 2,003.40 um on the site and row grid (3,235 sites, 530 rows), 3.111 mm2
 ======================================  =======================================================================
 
 The die follows the pads. The longest columns are the west and east ones, 24
@@ -915,14 +916,16 @@ listed below.
 ==================================  ==============================================================
 Item                                Value
 ==================================  ==============================================================
-Die                                 1.60 + 2 x 0.38 = 2.36 mm wide, 2.00 + 2 x 0.38 = 2.76 mm tall
+Die                                 379.68 + 1,552.80 + 380.16 = 2,312.64 um wide, 2,760 um tall (6.383 mm2)
 West and east span between corners  2,760 - 2 x (140 + 180) = 2,120 um for 24 pads, pitch 88.3 um
-North span                          2,360 - 640 = 1,720 um for 14 pads, pitch 122.9 um
-South span                          1,720 um for 11 pads, pitch 156.4 um
+North span                          2,312.64 - 640 = 1,672.64 um for 14 pads, pitch 119.5 um
+South span                          1,672.64 um for 11 pads, pitch 152.1 um
 ==================================  ==============================================================
 
 The die is taller than wide, as the west and east columns require. The outline
-is recomputed from the frozen netlist at RTL freeze.
+was recomputed from the frozen netlist at RTL freeze: the core kept its
+height and lost 47.5 um of width, and TXFB0 and TXFB1 moved west with the
+east edge.
 
 13.2 SRAM read and hold
 -----------------------

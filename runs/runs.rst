@@ -12,7 +12,8 @@ slack is at the slow corner of mode ``func`` with 5% derates and ideal clocks
 before the tree. Cell area is the standard-cell area without pads and SRAMs. A
 record of each run that decided something is in this folder
 (``synth-sizing.rst``, ``placement-timing.rst``, ``bench-mutants.rst``,
-``route-1.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
+``signoff-1.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -27,7 +28,18 @@ place-2b    97d5037   placement    -1.29     -9.97     --         --        --  
 place-3     cca7191   placement    -1.19     -1.49     --         --        --     683,581
 place-4     f16416b   placement    -1.21     -1.99     --         --        --     673,814
 route-1     8ccb6c0   fill cells   -0.050    -0.050    +0.005     0         0      --
+route-2     5c7c547   sign-off     +0.228    0.000     +0.041     --        0      729,378
+freeze-pl   43de0fd   placement    -1.15     --        --         --        --     683,334
+signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     --        0      740,413
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
 overflow or DRC figures.
+
+From ``route-2`` on, setup and hold are the worst of the sign-off run over all
+modes and corners, the DRC column is the router's count, and the area is the
+sign-off figure ``cell_area_um2``. Their global-route overflow was not read (both routed), and DRC is the sign-off routing check's rule count. ``freeze-pl`` is the placement of the
+frozen netlist on the old outline (52.3%), from which the outline of the
+freeze was computed; its WNS is the ``adc_strobe`` input with ideal clocks.
+The route-1 layout was also put through the sign-off checks with ``--only``
+(``signoff-route-1.rst``).

@@ -111,6 +111,18 @@ full ``make signoff``, and each fix below went into that run.
        delays). Their fan-out was compared from start states in which the
        merged bits differ.
      - See section 3
+   * - ``drc``: ``rule/M1Fil.h: 2``, ``M2Fil.h: 7``, ``M3Fil.h: 7``,
+       ``M4Fil.h: 6``, ``M5Fil.h: 1`` (25% of metal in any 800 um square)
+     - The kit's metal fill (1 um and 4 um squares, 2 um apart) fits few
+       shapes between routed wires: Metal2 held 14% of wires and 2% of fill
+       in the core's windows.
+     - The project's own Metal1-5 fill in ``flow/gds_fill.py`` (5ba0d9f,
+       38961d1, 4a04dcc; trials in section 4)
+   * - ``drc``: ``rule/Pad.kR: 10092``, ``rule/Pad.gR: 1482`` (TopVia2 under
+       the pad opening, a recommendation of the kit)
+     - The pad strap grid puts a 70 um TopVia2 array in each supply bond pad.
+     - Removing the arrays (c4b05cc) cut the supply nets from their bond-pad
+       terminals (PSM-0069 in the flow); restored in 38961d1, still open
 
 3 The rtl check
 ===============
@@ -127,3 +139,31 @@ correlators' front registers (behind the merged shift strobe delays), the
 Viterbi branch metrics (behind the merged encoder symbol bits), the
 turnaround and the SRAMs' BIST data inputs. The 136 undecided points (mixer
 and turnaround products) rest on the check's random runs.
+
+Synthesis now marks every register keep, and ``mbist`` holds its data
+background in one flip-flop (43de0fd, design review C4). On the floorplan
+netlist of that commit ``rtl`` passed 7 of 7 items (112 of 18,328 compare
+points on random cycles, all in the mixer products) and ``equiv`` 6 of 6.
+Listing the 170 registers under ``[[retimed]]`` instead had changed nothing
+(901 registers still failed).
+
+4 Metal fill trials
+===================
+
+Each trial filled the route-1 GDS with ``flow/gds_fill.py`` and ran the kit's
+density deck and its metal filler table (``ihp-sg13g2.drc`` with
+``tables=metalnfiller``) with KLayout.
+
+=========  ==========================================  ====================================================
+Commit     Fill                                        Kit's decks
+=========  ==========================================  ====================================================
+5ba0d9f    3 um squares, 4.0 um pitch everywhere       M4.k (Metal4 60.03%, at most 60%), M5.k; MFil.c 306
+                                                       markers at the pad ring's 45-degree corners
+38961d1    whole rectangles only; 4.0 um core, 4.6     MFil.c clean; M2.j (Metal2 31.20%, at least 35%),
+           um outside                                  M2Fil.h 5 and M3Fil.h 1 windows
+4a04dcc    opening of 0.5 um, cut back to the free     density deck clean: Metal1 40.9%, Metal2 39.3%,
+           area; Metal2 3.6 um core, 4.0 um outside    Metal3 51.2%, Metal4 56.1%, Metal5 58.1%
+=========  ==========================================  ====================================================
+
+The filler table was not run on the last trial; the full ``drc`` check of
+run ``signoff-1`` judges it.

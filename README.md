@@ -16,47 +16,56 @@ and the pad ring around the core.
 
 ## Status
 
-The RTL, the testbench, the reference model and the flow through placement are
-in place and pass the continuous-integration tests. A first pass through the
-clock tree and routing (run `route-1`) routed clean but misses setup by 50 ps
-at the slow corner and hold in mode `shift`. Its GDS, with seal ring and fill,
-has not been through DRC or LVS, and the full sign-off run and the IR analysis
-have not been run, so the design is not signed off and the RTL
-is not frozen. The placement figures come from run `place-4`
-at commit `f16416b` and the testbench figures from commit `1475164`, whose RTL
-differs only in holding the SRAMs idle in test mode. The runs are recorded in
-`runs/`.
-
-The targets and the measured results are listed below.
+The RTL is frozen (RTL freeze at commit 43de0fd): from here on an RTL change
+needs a reason from a report, a review or a failing test. The outline was
+computed at the freeze for 52% utilization of the frozen netlist: die 2,312.64
+x 2,760 um (6.383 mm2), core 1,552.80 x 2,003.40 um. `make signoff` ran from a
+clean checkout to the sign-off verdict (run `signoff-1`, commit 1add9d6):
+SIGNOFF FAIL, with every miss listed in `signoff/pending`. The design is not
+signed off. The open items are the supply pad straps (VDD cut off and shorted
+to VSS at the north and south pads, which also stops the IR check), the
+project's metal fill (fill width and spacing markers), one traceback setup
+path (-2.02 ns) with a slow net, TB output loads, clock pin slew and the
+clock skew of the project's report. The previous routed layout (`route-2`,
+before the freeze) met setup and hold in every mode and corner and gives the
+first power-virus IR map (`runs/ir-route-2.png`). The figures below come from
+run `signoff-1` unless the run column says otherwise; the testbench figures
+from the sign-off run of commit 1add9d6. The runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack after placement, `func`, slow corner | -0.5 ns or better | -0.21 ns internal; -1.21 ns on the `adc_strobe` input, which needs the clock insertion delay | place-4 |
-| Logic cells, buffers and ties aside | nearest 32,000 | 32,143 | place-4 synthesis |
+| Logic cells, buffers and ties aside | nearest 32,000 | 32,349 | signoff-1 |
 | Correlators | 24 to 40 | 30 | synth-sizing |
-| SRAMs, pads | 7, 73 | 7, 73 | place-4 |
-| Utilization after scan, before the tree | 52% at RTL freeze | 50.2% | place-4 |
-| Scan chains | 4, balanced within one flip-flop | 1,411, 1,410, 1,410, 1,410 | place-4 |
+| SRAMs, pads | 7, 73 | 7, 73 | signoff-1 |
+| Utilization after scan, before the tree | 52% at RTL freeze | 52.0% | signoff-1 |
+| Scan chains | 4, balanced within one flip-flop | 1,430, 1,429, 1,429, 1,429, shifted and captured | signoff-1 |
 | Decoder cycles per bit | at most 4 | 4 | bench workload |
 | Correlator cycles per sample | at most 2 | 2 | bench acquisition |
 | Full search of 2,046 phases | ceil(2046 / 30) = 69 dwells | 69 | bench workload |
 | Turnaround latency | at most 11 cycles, same after every reset | 10 in every run | bench |
 | Workload length | under 50,000 cycles | 47,218 | bench workload |
-| Acquisition SRAM access in the workload | whenever accessible | 13.6% each, computed from the access rules | bench workload |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | bench-mutants |
-| Coverage of RTL lines and branches | 90% each | 99.4%, 98.9% | bench-mutants |
-| Clock insertion delay, skew | 3.5 ns, 0.7 ns | 1.875 ns, 0.661 ns at the slow corner, project's script | route-1 |
-| Timing in every mode at both corners | no negative slack | `func` setup -0.050 ns slow, hold +0.005 ns; `shift` hold -1.52 ns at global route; not signed off | route-1 |
-| Router violations, antennas | none | 0, 0 | route-1 |
-| Static IR drop per rail | 1.6% at the virus power | not run | |
-| DRC, LVS | clean | not run | |
+| Mutants caught, coverage | 85% of 30, 70% of 20; 90% lines and branches | pass, pass | signoff-1 |
+| Netlist against RTL, equivalence | proved | `rtl` 7 of 7, `equiv` 6 of 6 | signoff-1 |
+| Crossings | every one listed | 12 of 12 | signoff-1 |
+| Timing in every mode at both corners | no negative slack | setup -2.017 ns (one traceback path), hold +0.038 ns; route-2: setup +0.228 ns, hold +0.041 ns | signoff-1, route-2 |
+| Clock insertion delay, skew | 3.5 ns, 0.7 ns | 2.522 ns, 1.289 ns at the slow corner, project's script (route-2: 1.929 ns, 0.721 ns) | signoff-1 |
+| Clock pin slew, typical corner | 150 ps | 220 ps | signoff-1 |
+| Power in the workload window | | 65.6 mW (estimate: SRAMs from Liberty) | signoff-1 |
+| Static IR drop per rail | 1.6% at the virus power | not computed (VDD in two pieces); route-2: 0.37% VDD, 0.35% VSS (estimate) | signoff-1, route-2 |
+| DRC, LVS | clean | fill markers; VDD open and VDD-VSS short | signoff-1 |
 
-Open items are these. The `adc_strobe` input path waits for the clock tree.
-Survivors 103, 104 and the `CODE_SLEW` bit 8 of the mutant draws are test
-holes (`runs/bench-mutants.rst`). The plan's floorplan regions for the SPI
-logic in the north band and the range counter in the south-west corner are not
-enforced, and the placer spreads that logic from the centre. The flip-flops
-that an SRAM output reaches are not used as scan observation points.
+Flat timing across levels does not apply: the chip is one flat level, and
+`signoff` times it whole. The sign-off item `routing:top_layer` counts the
+bond-pad port pins on TopMetal2 as nets above Metal5; it stands as a `tool:`
+row in `signoff/pending`, and `tests/check_layers.tcl` (`make check_layers`)
+checks in its stead that no signal wire or via lies above Metal5.
+
+Other open items: survivors 103, 104 and the `CODE_SLEW` bit 8 of the mutant
+draws are test holes (`runs/bench-mutants.rst`); the floorplan regions for
+the SPI logic and the range counter are not fenced; the flip-flops that an
+SRAM output reaches are not used as scan observation points; `runs/signoff.csv`
+is not yet recorded. The picture above is of run `place-4`, before the
+freeze outline.
 
 ## Layout of the repository
 
@@ -93,3 +102,13 @@ Other targets are `make place` (the placed database under `build/`),
 `make place_image`, `make scan_sim` (shift and capture through the four chains
 on the placed netlist) and `make xcheck` (a four-state simulation in which no
 control output is unknown after reset).
+
+`make signoff` builds everything from the checkout: the flow to the final
+database, `make gds` (seal ring, the kit's TopMetal fill and the project's
+Activ, GatPoly and Metal1-5 fill), then the project's checks
+(`check_floorplan`, `check_layers`, the scan simulation on the final netlist,
+`clock_report` for insertion delay and skew in every mode at the slow and
+fast corners, `xcheck`), `signoff run signoff/roscoff.toml` in every mode at
+every corner, and `make ir_map`. It lists each step's result in
+`build/signoff/summary.txt` and fails if any step failed. It takes about
+three hours on 8 cores, half of it in the sign-off DRC.
