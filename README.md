@@ -11,8 +11,9 @@ controlled over SPI.
 
 ![Placed design](runs/place.png)
 
-The picture shows the placed design of run `place-4`, with the SRAMs in green
-and the pad ring around the core.
+The picture shows the placed design of the frozen netlist on the outline of
+the RTL freeze (`make place_image` at commit 1add9d6, the placement of run
+`signoff-1`), with the SRAMs in green and the pad ring around the core.
 
 ## Status
 
@@ -64,8 +65,7 @@ Other open items: survivors 103, 104 and the `CODE_SLEW` bit 8 of the mutant
 draws are test holes (`runs/bench-mutants.rst`); the floorplan regions for
 the SPI logic and the range counter are not fenced; the flip-flops that an
 SRAM output reaches are not used as scan observation points; `runs/signoff.csv`
-is not yet recorded. The picture above is of run `place-4`, before the
-freeze outline.
+is not yet recorded.
 
 ## Layout of the repository
 
