@@ -164,8 +164,10 @@ signoff: gds
 check_layers:
 	CHECK_ODB=$(ORFS_RESULTS)/6_final.odb openroad -exit -no_splash -no_init tests/check_layers.tcl
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff_run:
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/roscoff
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/roscoff
 
 scan_sim_final:
 	$(MAKE) scan_sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb SCAN_OUT=$(BUILD_DIR)/scan_final

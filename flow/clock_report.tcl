@@ -41,7 +41,11 @@ if {[info exists ::env(CLOCK_MODE)]} {
   if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
   } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+      source $::env(LAYER_PARASITICS_FILE)
+    } else {
+      source $::env(PLATFORM_DIR)/setRC.tcl
+    }
     estimate_parasitics -placement
   }
 

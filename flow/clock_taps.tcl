@@ -603,3 +603,43 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 50 "$twins clock buffer twins added, $still_over clock nets still over $fanout_limit loads"
+
+# ------------------------------------------------------------------------------
+# Gate copies beside their leaves
+# ------------------------------------------------------------------------------
+
+# The slew and fanout steps move leaf buffers to their sinks, and a gate copy
+# left behind drives the long wire with its weak output: in run signoff-1
+# four copies drove 690 to 870 um of wire, one of them across an SRAM, and
+# the latest flip-flop came 0.75 ns late through it. Each copy goes to the
+# centre of the tree cells it drives.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [$gated_net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {![is_tree_cell [$load getInst]]} {
+      set xs {}
+      break
+    }
+    lassign [$load getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  $inst setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  incr moved
+}
+utl::info FLW 51 "$moved clock gate copies placed beside their leaves"

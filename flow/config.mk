@@ -97,6 +97,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 export MACRO_HALO = 20
 
+# Wire parasitics fitted to the extraction of run signoff-1
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

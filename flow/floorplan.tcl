@@ -227,3 +227,11 @@ create_blockage -region [list $tx_left_end [lindex $core_box 1] $tx_right_start 
 lassign [box_um $macro(u_rxfb1)] rx1_left rx1_bottom rx1_right -
 lassign [box_um $macro(u_tb)] - - - tb_top
 create_blockage -region [list $rx1_left $tb_top $rx1_right $rx1_bottom] -max_density 50
+
+# The corner above TB and east of RXFB1 reaches the rest of the core only
+# around TB, so no cell is placed there. In run signoff-1 traceback
+# flip-flops placed in it reached their logic by 930 um detours and failed
+# setup by 2.0 ns.
+set halo_um $::env(MACRO_HALO)
+create_blockage -region [list [expr {$rx1_right + $halo_um}] $tb_top \
+                           [lindex $core_box 2] [lindex $core_box 3]]

@@ -101,45 +101,137 @@ foreach cell [get_cells -hier *u_macro] {
 # Supply pad straps
 # ------------------------------------------------------------------------------
 
-# Only the core supply pads feed the ring. Each gets a 20 um strap from its
-# own pin to the core edge, on TopMetal2 at the west and east and on
-# TopMetal1 at the north and south, so that it crosses the ring sides at a
-# right angle. The existing-shapes grid adds the vias to its own ring. The
-# pad's core pin is a 3 um band along its inner edge on every layer, and the
-# strap overlaps that band only: deeper in, the pad's own IO supply buses
-# run across it on TopMetal1 (a strap that reached 40 um in shorted VDD to
-# the IO ground in run route-1).
+# The straps go in after the ring and the mesh, so each can be moved along its
+# pad until it clears the other rail's stripes on the same layer.
+pdngen
+
+# Depths are counted into the pad from its core edge, reaches out from the
+# core edge. The pads carry the core supplies as bands across the ring:
+# VSS on TopMetal1 at depth 2 to 20 um, VDD on TopMetal1 at 22 to 40 um, and
+# VDD on TopMetal2 at 23.5 to 38.5 um in the VDD pad only. The VDD ring is
+# the outer one (reach 30 to 50 um), on TopMetal2 north and south and on
+# TopMetal1 west and east, and the VSS ring the inner one (5 to 25 um).
+#
+# A VDD pad gets a TopMetal2 strap from its TopMetal2 band to the VDD ring. A
+# VSS pad gets a TopMetal1 strap from its VSS band; west and east it stops
+# short of the VDD ring and a TopMetal2 strap carries it over to the VSS ring.
+# A TopMetal1 strap must never reach the VDD band: in run signoff-1 straps
+# that ended on the VSS band left every VDD pad unconnected.
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set half  [expr {10 * $dbu}]
-set reach [expr {5 * $dbu}]
-set pin_depth [expr {3 * $dbu}]
+set strap_half 10.0
+set clearance  3.0
 
-foreach {master pin net} {sg13g2_IOPadVdd vdd VDD sg13g2_IOPadVss vss VSS} {
-  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+# layer, reach, depth
+set pad_straps {
+  sg13g2_IOPadVdd {{TopMetal2 30.0 35.0}}
+  sg13g2_IOPadVss {{TopMetal1  5.0 18.0}}
+}
+set side_straps {
+  sg13g2_IOPadVdd {{TopMetal2 30.0 35.0}}
+  sg13g2_IOPadVss {{TopMetal1 53.0 18.0} {TopMetal2  5.0 16.0}}
+}
+
+proc shapes_on {net layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc clear_of {boxes x1 y1 x2 y2 gap} {
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 < $bx2 + $gap && $bx1 < $x2 + $gap && $y1 < $by2 + $gap && $by1 < $y2 + $gap} {
+      return 0
+    }
+  }
+  return 1
+}
+
+foreach master {sg13g2_IOPadVdd sg13g2_IOPadVss} {
   foreach cell [get_cells -filter "ref_name == $master"] {
     set inst [sta::sta_to_db_inst $cell]
     set pad  [$inst getBBox]
-    set centre_x [expr {([$pad xMin] + [$pad xMax]) / 2}]
-    set centre_y [expr {([$pad yMin] + [$pad yMax]) / 2}]
+
+    # Pad side, core edge and pad edge along the strap axis
     if {[$pad xMax] <= [$core xMin]} {
-      set strap [list TopMetal2 [expr {[$pad xMax] - $pin_depth}] [expr {$centre_y - $half}] \
-                   [expr {[$core xMin] - $reach}] [expr {$centre_y + $half}]]
+      set axis x; set sense -1; set core_edge [$core xMin]; set pad_edge [$pad xMax]
     } elseif {[$pad xMin] >= [$core xMax]} {
-      set strap [list TopMetal2 [expr {[$core xMax] + $reach}] [expr {$centre_y - $half}] \
-                   [expr {[$pad xMin] + $pin_depth}] [expr {$centre_y + $half}]]
+      set axis x; set sense  1; set core_edge [$core xMax]; set pad_edge [$pad xMin]
     } elseif {[$pad yMax] <= [$core yMin]} {
-      set strap [list TopMetal1 [expr {$centre_x - $half}] [expr {[$pad yMax] - $pin_depth}] \
-                   [expr {$centre_x + $half}] [expr {[$core yMin] - $reach}]]
+      set axis y; set sense -1; set core_edge [$core yMin]; set pad_edge [$pad yMax]
     } else {
-      set strap [list TopMetal1 [expr {$centre_x - $half}] [expr {[$core yMax] + $reach}] \
-                   [expr {$centre_x + $half}] [expr {[$pad yMin] + $pin_depth}]]
+      set axis y; set sense  1; set core_edge [$core yMax]; set pad_edge [$pad yMin]
     }
-    lassign $strap layer x1 y1 x2 y2
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+    if {$axis eq "x"} {
+      set across_low [$pad yMin]; set across_high [$pad yMax]
+      set table $side_straps
+    } else {
+      set across_low [$pad xMin]; set across_high [$pad xMax]
+      set table $pad_straps
+    }
+    set straps [dict get $table $master]
+    if {$master eq "sg13g2_IOPadVdd"} {
+      set net [$block findNet VDD]; set other [$block findNet VSS]
+    } else {
+      set net [$block findNet VSS]; set other [$block findNet VDD]
+    }
+    set swire    [odb::dbSWire_create $net ROUTED]
+
+    # Nearest place to the pad centre, at most 22 um off it, where every
+    # strap of the pad clears the other rail
+    set centre [expr {($across_low + $across_high) / 2}]
+    set half   [expr {round($strap_half * $dbu)}]
+    set gap    [expr {round($clearance * $dbu)}]
+    set placed {}
+    for {set step 0} {$step <= 22 && $placed eq {}} {incr step} {
+      foreach shift [list $step [expr {-$step}]] {
+        set c  [expr {$centre + $shift * $dbu}]
+        set b1 [expr {$c - $half}]
+        set b2 [expr {$c + $half}]
+        set boxes {}
+        foreach strap $straps {
+          lassign $strap layer reach depth
+          set a1 [expr {$core_edge + $sense * round($reach * $dbu)}]
+          set a2 [expr {$pad_edge + $sense * round($depth * $dbu)}]
+          if {$a1 > $a2} { lassign [list $a2 $a1] a1 a2 }
+          if {$axis eq "x"} {
+            set box [list $a1 $b1 $a2 $b2]
+          } else {
+            set box [list $b1 $a1 $b2 $a2]
+          }
+          if {![clear_of [shapes_on $other $layer] {*}$box $gap]} {
+            set boxes {}
+            break
+          }
+          lappend boxes [list $layer $box]
+        }
+        if {$boxes ne {}} {
+          set placed $boxes
+          break
+        }
+      }
+    }
+    if {$placed eq {}} {
+      utl::error PDN 901 "No clear place for the supply strap of [$inst getName]"
+    }
+    foreach shape $placed {
+      lassign $shape layer box
+      odb::dbSBox_create $swire [$tech findLayer $layer] {*}$box STRIPE
+    }
   }
 }
 
+# Vias between the straps and the rings
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pad_straps -existing
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
