@@ -92,7 +92,7 @@ print(f"{tiles} Activ and GatPoly fill tiles in {free.area() * dbu * dbu / 1e6:.
 # Fill goes inside the seal ring at 0.50 um from the layer's own shapes
 # (MFil.c: 0.42 um), 1.0 um from TRANS (MFil.d), clear of the nofill and slit
 # layers and of the pad ring's cells. The free area is cut into squares of
-# 3.0 um, 1.0 um or more apart (MFil.b: 0.42 um). Parts narrower than 1.0 um
+# 3.0 um, 0.6 um or more apart (MFil.b: 0.42 um). Parts narrower than 1.0 um
 # go by an opening of 0.5 um (MFil.a1), the result is cut back to the free
 # area, and pieces with slanted edges (at the pad ring's 45-degree corners)
 # are dropped; none is wider than 3 um (MFil.a2: 5 um).
@@ -139,10 +139,15 @@ def square_grid(pitch, area):
 # Pitches over the core and outside it, by layer. Metal2 carries the most
 # routing and keeps the narrowest gaps, so it gets the densest squares.
 PITCHES = {8: (4.0, 4.6), 10: (3.6, 4.0), 30: (4.0, 4.6), 50: (4.0, 4.6), 67: (4.0, 4.6)}
+
+# The outer grid keeps 1.0 um clear of the core's outline. Where the two
+# pitches met at the outline, squares of both grids merged into pieces wider
+# than 5 um, left slivers under 1 um and stood closer than 0.42 um.
+grid_gap = um(1.0)
 grids = {}
 for core_pitch, outer_pitch in set(PITCHES.values()):
     grids[(core_pitch, outer_pitch)] = (square_grid(um(core_pitch), core_region) +
-                                        square_grid(um(outer_pitch), inside - core_region))
+                                        square_grid(um(outer_pitch), inside - core_region.sized(grid_gap)))
 
 for number, name in METALS:
     grid_region = grids[PITCHES[number]]
@@ -153,13 +158,28 @@ for number, name in METALS:
     blocked += pya.Region(top.begin_shapes_rec(layout.layer(number, 24))).sized(um(0.5))
     metal_free = inside - blocked - trans - no_fill - io_cells.sized(um(1.0))
     pieces = (metal_free & grid_region).sized(-um(0.5)).sized(um(0.5)) & metal_free
+
+    # Pieces cut into L and U shapes by the wires keep only their largest
+    # rectangle, so every fill shape is a plain box of 1 um to 3 um.
     fill = pya.Region()
     for polygon in pieces.each_merged():
-        box = polygon.bbox()
-        if polygon.is_rectilinear() and min(box.width(), box.height()) >= um(1.0):
-            fill.insert(polygon)
+        if not polygon.is_rectilinear():
+            continue
+        boxes = [part.bbox() for orientation in (pya.Polygon.PO_horizontal, pya.Polygon.PO_vertical)
+                 for part in polygon.decompose_convex(orientation)]
+        box = max(boxes, key=lambda part: part.area())
+        if min(box.width(), box.height()) >= um(1.0):
+            fill.insert(box)
+
+    # Wire ends staggered inside one square can leave two parts of it closer
+    # than 0.42 um after the opening, so every piece in a width or space error
+    # is dropped.
+    errors = fill.width_check(um(1.0)).edges() + fill.space_check(um(0.42)).edges()
+    dropped = fill.interacting(errors)
+    fill = fill.not_interacting(errors)
     top.shapes(layout.layer(number, 22)).insert(fill)
-    print(f"{name} fill: {fill.count()} shapes, {fill.area() * dbu * dbu / 1e6:.3f} mm2")
+    print(f"{name} fill: {fill.count()} shapes, {fill.area() * dbu * dbu / 1e6:.3f} mm2, "
+          f"{dropped.count()} dropped by the width and space check")
 
 # ------------------------------------------------------------------------------
 # Densities
