@@ -14,9 +14,13 @@ set block       [ord::get_db_block]
 set tap_master  [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 
-# The SRAMs need up to 0.91 ns of input hold. A clock 0.2 ns early saves
-# hold buffers and helps their 7.3 ns read path, inside the skew target.
-set sram_advance 0.20
+# The SRAM taps aim at the flip-flops' mean. Their long tap wires still come
+# out faster after routing than estimated here: in run signoff-2 the SRAM
+# clock pins arrived 0.2 to 0.44 ns before their estimates, and an aim 0.2 ns
+# early on top of that put TB's pin 0.705 ns before the latest flip-flop.
+# The early arrival still helps the SRAMs' 7.3 ns read paths and eases
+# their input hold.
+set sram_advance 0.0
 
 proc arrival {inst pin} {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]

@@ -159,6 +159,9 @@ export MAX_ROUTING_LAYER = Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Timing ECO on the extracted routed design, in the router's session
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
