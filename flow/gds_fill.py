@@ -74,11 +74,15 @@ for layer, datatype in ((1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (28, 0), (31, 0
 # ------------------------------------------------------------------------------
 
 # One tile of 5.0 x 5.0 um holds an Activ square of 3.4 um and a GatPoly bar
-# of 1.4 um in the gap above it, the kit's own sizes. Filled area then holds
-# 46% Activ and 28% GatPoly.
+# of 1.4 um in the gap above it, the kit's own sizes, and a second GatPoly
+# bar of 1.4 x 2.0 um in the gap beside the square, 0.8 um from the bars
+# above and below (GFil.c). Filled area then holds 46% Activ and 39% GatPoly.
+# With the first bar alone the chip of run signoff-2 fell under the global
+# GatPoly density of 15% (GFil.g).
 tile = layout.create_cell("roscoff_fill_tile")
 tile.shapes(layout.layer(1, 22)).insert(pya.Box(0, 0, um(3.4), um(3.4)))
 tile.shapes(layout.layer(5, 22)).insert(pya.Box(0, um(3.5), um(5.0), um(4.9)))
+tile.shapes(layout.layer(5, 22)).insert(pya.Box(um(3.5), um(0.7), um(4.9), um(2.7)))
 
 top.fill_region(free, tile.cell_index(), pya.Box(0, 0, um(5.0), um(5.0)), pya.Point(0, 0))
 flatten_cells([tile.name])
