@@ -13,7 +13,7 @@ before the tree. Cell area is the standard-cell area without pads and SRAMs. A
 record of each run that decided something is in this folder
 (``synth-sizing.rst``, ``placement-timing.rst``, ``bench-mutants.rst``,
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
-``signoff-1.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-1.rst``, ``signoff-2.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -31,6 +31,8 @@ route-1     8ccb6c0   fill cells   -0.050    -0.050    +0.005     0         0   
 route-2     5c7c547   sign-off     +0.228    0.000     +0.041     --        0      729,378
 freeze-pl   43de0fd   placement    -1.15     --        --         --        --     683,334
 signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     --        0      740,413
+signoff-2   8e41a1f   sign-off     +0.120    0.000     +0.084     0         0      737,760
+route-3     (1)       detailed     +0.163    0.000     +0.062     0         0      --
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -41,5 +43,10 @@ modes and corners, the DRC column is the router's count, and the area is the
 sign-off figure ``cell_area_um2``. Their global-route overflow was not read (both routed), and DRC is the sign-off routing check's rule count. ``freeze-pl`` is the placement of the
 frozen netlist on the old outline (52.3%), from which the outline of the
 freeze was computed; its WNS is the ``adc_strobe`` input with ideal clocks.
-The route-1 layout was also put through the sign-off checks with ``--only``
+Run ``signoff-2`` wrote ``runs/signoff.csv`` (``make signoff
+SIGNOFF_FLAGS=--record``); its layout is ``signoff-2.png`` and its IR map
+``ir-signoff-2.png``. (1) Trial ``route-3`` is the placement of ``signoff-2``
+routed again with the clock taps and ECO stage of the commit after
+``signoff-2``; its slacks are the flow's extraction at the slow and fast
+corners of ``func``. The route-1 layout was also put through the sign-off checks with ``--only``
 (``signoff-route-1.rst``).

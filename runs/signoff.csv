@@ -1,0 +1,36 @@
+name,figure,value
+roscoff,bench_acq0_access_percent,13.6
+roscoff,bench_acq1_access_percent,13.6
+roscoff,bench_correlator_cycles_per_sample,2
+roscoff,bench_correlators,30
+roscoff,bench_decoder_cycles_per_bit,4
+roscoff,bench_rxfb0_access_percent,0.4
+roscoff,bench_rxfb1_access_percent,0.3
+roscoff,bench_search_dwells,69
+roscoff,bench_tb_access_percent,98.1
+roscoff,bench_turnaround_cycles,10
+roscoff,bench_txfb0_access_percent,13.5
+roscoff,bench_txfb1_access_percent,11.5
+roscoff,bench_virus_end_ns,449360
+roscoff,bench_virus_start_ns,298440
+roscoff,bench_workload_cycles,47218
+roscoff,bench_workload_dwell_samples,64
+roscoff,bench_workload_searches_done,1
+roscoff,bench_workload_searches_started,2
+roscoff,cell_area_um2,737762
+roscoff,core_area_um2,3.11088e+06
+roscoff,die_area_um2,6.38289e+06
+roscoff,excepted_endpoints,1388
+roscoff,exceptions,20
+roscoff,hold_slack_ns,0.084028
+roscoff,max_delays_ns,10
+roscoff,multicycles,3
+roscoff,period_ns,10
+roscoff,power_mw,66.0985
+roscoff,search_phases_before_last_dwell,2040
+roscoff,search_phases_covered,2070
+roscoff,setup_slack_ns,0.120042
+roscoff,synth_cells,33873
+roscoff,timed_endpoints,53814
+roscoff,turnaround_cycles_spread,0
+roscoff,wire_length_um,2.32939e+06
