@@ -90,3 +90,11 @@ max    = 11.0
 figure = "turnaround_cycles_spread"
 value  = "bench_max_turnaround_cycles - bench_min_turnaround_cycles"
 max    = 0.0
+
+# Outline of the RTL freeze: 52% utilization of the frozen netlist gives a die
+# of 2,312.64 um by 2,760 um (6,382,886.4 um2). The bounds are closer than one
+# site column (0.48 um by 2,760 um), so they hold this outline alone.
+[[goal]]
+figure = "die_area_um2"
+min    = 6382300.0
+max    = 6383500.0
