@@ -46,6 +46,16 @@ if {[info exists ::env(CLOCK_MODE)]} {
     } else {
       source $::env(PLATFORM_DIR)/setRC.tcl
     }
+
+    # The net from the clock pad to the root buffer is not in the timer's
+    # clock network, so the estimate gives it the signal wire figures, which
+    # put every sink 0.16 ns late at the slow corner in run route-3. Only
+    # clock pins are measured here, so signal wires take the clock figures.
+    set scene          [sta::cmd_scene]
+    set metre_per_unit [sta::distance_ui_sta 1.0]
+    set_wire_rc -signal \
+      -resistance  [sta::resistance_sta_ui [expr {[est::wire_clk_resistance $scene] * $metre_per_unit}]] \
+      -capacitance [sta::capacitance_sta_ui [expr {[est::wire_clk_capacitance $scene] * $metre_per_unit}]]
     estimate_parasitics -placement
   }
 

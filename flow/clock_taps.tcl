@@ -8,18 +8,19 @@
 # Both break the skew limit, which counts the gates' clock pins, so each gate
 # is copied down to the leaves of its own tree and every such root is moved
 # onto the flip-flop tree here. Arrivals are the slow corner's, on placement
-# parasitics, with the mode SDC read for a built tree.
+# parasitics, with the mode SDC read for a built tree. They read about 0.16
+# ns late at every sink, because the estimate gives the net from the clock
+# pad to the root buffer signal wires. The aims are relative, so this cancels.
 
 set block       [ord::get_db_block]
 set tap_master  [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 
-# The SRAM taps aim at the flip-flops' mean. Their long tap wires still come
-# out faster after routing than estimated here: in run signoff-2 the SRAM
-# clock pins arrived 0.2 to 0.44 ns before their estimates, and an aim 0.2 ns
-# early on top of that put TB's pin 0.705 ns before the latest flip-flop.
-# The early arrival still helps the SRAMs' 7.3 ns read paths and eases
-# their input hold.
+# The SRAM taps aim at the flip-flops' mean. In run signoff-2 they were aimed
+# 0.2 ns early, on clock wire figures that put the long taps up to 0.1 ns
+# late, and TB's pin arrived 0.705 ns before the latest flip-flop. With the
+# wire figures of layer_rc.tcl the SRAM pins of signoff-2 and route-3 were
+# estimated within 0.08 ns of their extracted arrivals.
 set sram_advance 0.0
 
 proc arrival {inst pin} {
@@ -352,9 +353,9 @@ while {[llength $frontier] > 0} {
 # Each tap is a pair of buffers, one beside its node, so that the long wire
 # loads the tap and not the flip-flop tree, and one beside the pins, so that
 # they see a sharp edge. The arrival is estimated as the node's plus a fixed
-# part and 0.4 ns/mm of wire. The fixed part of each tap is then corrected
+# part and 0.2 ns/mm of wire. The fixed part of each tap is then corrected
 # from the timed result.
-set ::tap_wire_delay 0.0004
+set ::tap_wire_delay 0.0002
 proc best_node {nodes target x y offset} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best {}
@@ -406,8 +407,8 @@ foreach group $groups {
   }
   $ending setLocation $x $y
   $ending setPlacementStatus PLACED
-  connect_tap $buffer [best_node $nodes $target $x $y 0.30]
-  set tap($name) [list $buffer 0.30 $x $y]
+  connect_tap $buffer [best_node $nodes $target $x $y 0.20]
+  set tap($name) [list $buffer 0.20 $x $y]
   incr index
 }
 

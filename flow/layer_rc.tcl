@@ -21,9 +21,12 @@ set_layer_rc -via Via4    -resistance 2.0E-3
 set_layer_rc -via TopVia1 -resistance 0.4E-3
 set_layer_rc -via TopVia2 -resistance 0.22E-3
 
-# Placement estimates. Extracted signal nets averaged 0.151 fF/um. Clock nets
-# over 300 um, the tap and trunk wires on Metal4 and Metal5, extracted at 0.6
-# to 0.9 ohm/um against the platform's 2.5, which made the taps of run
-# signoff-1 arrive later on placement estimates than after routing.
+# Placement estimates. Extracted signal nets averaged 0.151 fF/um. The clock
+# figures are fitted to the sink arrivals of runs signoff-2 and route-3,
+# extracted against estimated on 4_cts.odb, at both corners. Long clock
+# wires, mostly on Metal4 and Metal5, extracted at 0.58 to 0.76 ohm/um and
+# 0.10 to 0.16 fF/um of Steiner length. The earlier 0.90 ohm/um and 0.150
+# fF/um put every tree stage a few ps late, and the long SRAM taps up to
+# 0.1 ns late.
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.55E-04
-set_wire_rc -clock  -resistance 0.90E-03    -capacitance 1.50E-04
+set_wire_rc -clock  -resistance 0.60E-03    -capacitance 1.30E-04
