@@ -304,3 +304,143 @@ that called for it.
        every register keep, so that synthesis merges none (76 flip-flops
        more).
      - ``signoff`` checks ``rtl`` and ``equiv``; the bench's BIST run
+
+4 Review of the layout of run signoff-2
+=======================================
+
+A reading of the layout of run ``signoff-2`` (floorplan, constraints, flow
+settings, run records, layout and IR pictures) found the cases listed below.
+No flow was run for it. The covering run of every row is the closing run
+``signoff-3``, recorded in ``runs/signoff-3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - RXFB1 drove its pins into the 62 um channel above TB, half of it
+       blocked, while their loads stood below TB, and the pocket north of TB
+       and east of RXFB1 (about 650 by 400 um) was blocked whole because it
+       was reached only around TB. ``A_DOUT[31]`` loaded 119.7 fF and
+       ``A_BIST_DIN[31:30]`` saw 0.714 ns of slew, over their limits, and
+       the worst setup path (+0.120 ns) started at the same pin.
+     - serious
+     - TB moved 180 um south, which opens a 244 um channel above it, and
+       60 um west, which opens a 108 um channel to the core edge beside its
+       east end. RXFB1 moved to the east end of the north band, so no pocket
+       is left, and the SPI slave, register file, memory BIST and receive
+       frame-buffer ports are placed between the two receive frame buffers
+       (``flow/floorplan.tcl``). Every SRAM output whose nearest load, and
+       every input whose driver, stands over 40 um away gets a buffer of its
+       own just outside the halo (``flow/sram_pin_buffers.tcl``).
+     - ``signoff`` electrical and slack; ``make check_floorplan`` (macro
+       origins, a cell within 60 um of every SRAM signal pin)
+   * - L2
+     - The grid had no Metal4 straps at the hot spots, which the layer plan
+       names, and no IR map after a hot-spot fix existed.
+     - serious
+     - Metal4 straps over the boxes that hold 90% of the correlator bank
+       and of the ACS array and traceback, found from the placed cells
+       after global placement and joined to the rails and, by Metal5 taps,
+       to the TopMetal1 mesh (``flow/hotspot_straps.tcl``). Clock buffers
+       are padded by two sites a side while they are legalized.
+     - ``signoff`` grid and ir; ``make ir_map`` before and after maps;
+       ``make clock_report``
+   * - L3
+     - The sign-off figures came from a clone of one commit brought forward
+       to another before its GDS step, and two later layout commits had no
+       sign-off run.
+     - moderate
+     - The closing run is a clean checkout of one commit.
+     - run record ``runs/signoff-3.rst``
+   * - L4
+     - SRAM clock taps came out 0.2 to 0.44 ns earlier after routing than
+       estimated at the tree, so the skew (0.705 ns against 0.7 ns) depended
+       on aiming the taps off their estimate.
+     - moderate
+     - The net from the clock pad to the root buffer was estimated with
+       signal-wire RC (0.19 ns common to every sink), and the clock wire
+       figures were high against the extraction. The clock wire RC is
+       fitted to the routed arrivals of runs ``route-3`` and ``signoff-2``
+       (``flow/layer_rc.tcl``), and the clock report times the pad net with
+       the clock figures on an unrouted database.
+     - ``make clock_report`` at both corners in every mode
+   * - L5
+     - The mode SDCs sourced a file of the installed sign-off tool, so the
+       constraints handed to integration would not load without it.
+     - minor
+     - The mode SDCs stand alone. ``make views`` writes one SDC a mode, and
+       a plain STA session loads each with the netlist and SPEF.
+     - ``make views_check``
+   * - L6
+     - Mutants: 26 of 30 caught, at the bar, with three survivors that are
+       test holes.
+     - minor
+     - A directed test for each survivor (``runs/bench-mutants.rst``).
+     - ``signoff`` mutants
+
+5 Review of the north-band floorplan
+====================================
+
+The reworked floorplan of row L1 was given, with the requirements and
+section 12 of the specification, to a reviewer who had no part in it. The
+reviewer measured trial placement ``fp1`` (TB at (720, 1300), an inclusive
+region over the north band, the first version of the pin buffers) and
+reported the cases below. The fixes are in the floorplan of the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The inclusive region over the north band acted as a fence. Flat
+       synthesis leaves the units' logic unnamed, so the region held only
+       211 flip-flops (13,399 um2, 4.5% of its rows), global placement
+       counted its 314,953 um2 as blocked, and legalization after timing
+       repair moved 173 cells out of it by up to 387 um. One evicted cell
+       took 1.23 ns on the RXFB1 write address path, which kept +0.05 ns
+       before the tree.
+     - serious
+     - The region is dropped. The band's units are placed between the
+       receive frame buffers by their nets, and the script records why.
+     - ``make check_floorplan``; ``signoff`` slack
+   * - F2
+     - The pin-buffer script counted any cell on a net as the pin's nearest
+       cell, including the buffer just added for a neighbouring pin, so 167
+       SRAM inputs kept far drivers: RXFB1 ``A_BIST_DIN[31]`` stayed 607 um
+       from the BIST data flip-flop, the pin that failed slew in
+       ``signoff-2``.
+     - serious
+     - An input counts only its driver, an output its nearest load.
+       ``make check_floorplan`` fails when a signal pin has no cell within
+       60 um.
+     - ``make check_floorplan``; ``signoff`` electrical
+   * - F3
+     - The specification placed the band under the SPI pads and the ACS
+       array in the centre region, while ``spi_mosi`` and ``spi_miso`` stand
+       above RXFB1 and the ACS array's cells lie at x 1172 to 1517.
+     - moderate
+     - Section 12.2 describes the band by the macros around it. The region
+       table keeps the first placement of the plan.
+     - none (documentation)
+   * - F4
+     - Buffers at south-facing pins were placed with their top 18.2 um from
+       the macro, inside the 20 um halo (475 of 766 by 1.9 um), and were
+       moved out by legalization.
+     - minor
+     - The offset includes the row height.
+     - ``make check_floorplan`` (halo clear)
+
+Trial ``fp1`` also overflowed global routing by 14 at TB's two upper
+corners, where the band's nets ran around TB through the 28 um left between
+its east end and the core edge. TB moved 60 um west for the closing run.

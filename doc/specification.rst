@@ -845,15 +845,25 @@ Region or macro  Place                          Contents
 ===============  =============================  ==================================================================================================
 West middle      x 0 to 700, y 400 to 1600      correlator bank between and east of ACQ0 and ACQ1, sample input and mixer at the west edge
 ACQ1, ACQ0       (120, 460) MX, (120, 1200) R0  pins facing the correlator bank
-Centre           x 700 to 1250, y 400 to 1480   tracking channel, loops, code NCO and generators, ACS array under TB
-TB               (720, 1480) R0                 pins facing the ACS array
-East middle      x 1250 to 1552, y 400 to 1480  turnaround, tx NCO, encoder, modulator and DAC registers beside the east pads
-North band       y 1663.5 to 2000               RXFB0 (0, 1663.54) and RXFB1 (476.64, 1663.54) at R0, SPI, register file and BIST at x 893 to 1552
+Centre           x 700 to 1250, y 400 to 1300   tracking channel, loops, code NCO and generators, ACS array under TB
+TB               (660, 1300) R0                 pins facing the ACS array
+East middle      x 1250 to 1552, y 400 to 1300  turnaround, tx NCO, encoder, modulator and DAC registers beside the east pads
+North band       y 1439 to 2003.4               RXFB0 (0, 1663.54) and RXFB1 (1136.16, 1663.54) at R0, SPI, register file, BIST and RX ports between them
 South band       y 0 to 336.5                   TXFB0 (650.40, 0) and TXFB1 (1127.04, 0) at MX, range counter at x 0 to 700
 ===============  =============================  ==================================================================================================
 
 Channels between macros are at least 60 um, and each macro has a 20 um halo.
 Signals use Metal1 to Metal5, and only Metal5 crosses the SRAMs.
+
+The receive frame buffers stand at the two ends of the north band, and their
+pins face the channel above TB, which is 244 um high. The SPI slave, register
+file, memory BIST and the receive side of the frame buffers are placed
+between the two macros by their nets, without a placement region. TB leaves
+channels of 123 um to ACQ0 in the west and 108 um to the core edge in the
+east, so the band reaches the centre on both sides of TB. Every SRAM signal
+pin whose nearest load (an output) or driver (an input) stands more than
+40 um away gets a buffer of its own just outside the halo, so that the first
+cell behind every pin stands at the pin.
 
 12.3 Clock tree
 ---------------

@@ -115,6 +115,7 @@ export SLEW_MARGIN            = 20
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/sram_pin_buffers.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS            = 4
 export SCAN_RTL_FILES         = $(VERILOG_FILES)

@@ -152,9 +152,9 @@ remove_io_rows
 set macro_plan {
   u_acq1    120.00   460.00  MX
   u_acq0    120.00  1200.00  R0
-  u_tb      720.00  1480.00  R0
+  u_tb      660.00  1300.00  R0
   u_rxfb0     0.00  1663.54  R0
-  u_rxfb1   476.64  1663.54  R0
+  u_rxfb1  1136.16  1663.54  R0
   u_txfb0   650.40     0.00  MX
   u_txfb1  1127.04     0.00  MX
 }
@@ -212,26 +212,24 @@ proc box_um {inst} {
 set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
                    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 
-# Both frame-buffer pairs face their pins away from the channel between them,
-# and no data crosses it, so no cell is placed there.
-lassign [box_um $macro(u_rxfb0)] - rx_bottom rx_left_end -
-lassign [box_um $macro(u_rxfb1)] rx_right_start - - -
-create_blockage -region [list $rx_left_end $rx_bottom $rx_right_start [lindex $core_box 3]]
-
+# The transmit pair faces its pins away from the channel between them, and
+# no data crosses it, so no cell is placed there.
 lassign [box_um $macro(u_txfb0)] - - tx_left_end tx_top
 lassign [box_um $macro(u_txfb1)] tx_right_start - - -
 create_blockage -region [list $tx_left_end [lindex $core_box 1] $tx_right_start $tx_top]
 
-# RXFB1 drives its pins into the channel above TB. Half of it is kept free
-# for their escape routes.
-lassign [box_um $macro(u_rxfb1)] rx1_left rx1_bottom rx1_right -
-lassign [box_um $macro(u_tb)] - - - tb_top
-create_blockage -region [list $rx1_left $tb_top $rx1_right $rx1_bottom] -max_density 50
+# ==============================================================================
+# North band
+# ==============================================================================
 
-# The corner above TB and east of RXFB1 reaches the rest of the core only
-# around TB, so no cell is placed there. In run signoff-1 traceback
-# flip-flops placed in it reached their logic by 930 um detours and failed
-# setup by 2.0 ns.
-set halo_um $::env(MACRO_HALO)
-create_blockage -region [list [expr {$rx1_right + $halo_um}] $tb_top \
-                           [lindex $core_box 2] [lindex $core_box 3]]
+# The receive frame buffers stand at the two ends of the north band with
+# their pins facing the channel above TB, which TB leaves 244 um high, and
+# the SPI slave, register file, memory BIST and receive frame-buffer ports
+# are placed between them by their nets. Each SRAM pin gets its first cell
+# at the pin from sram_pin_buffers.tcl.
+#
+# The band has no placement region. In trial fp1 an inclusive region over
+# it held only the units' 211 named flip-flops, since flat synthesis leaves
+# their logic unnamed, and the placer kept the whole box free of every other
+# cell: global placement counted it as blocked, and legalization after
+# repair moved 173 cells out by up to 387 um.

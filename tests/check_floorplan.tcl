@@ -97,9 +97,9 @@ if {$utilization < 51.0 || $utilization > 53.0} {
 set macro_plan {
   u_acq1    120.00   460.00  MX
   u_acq0    120.00  1200.00  R0
-  u_tb      720.00  1480.00  R0
+  u_tb      660.00  1300.00  R0
   u_rxfb0     0.00  1663.54  R0
-  u_rxfb1   476.64  1663.54  R0
+  u_rxfb1  1136.16  1663.54  R0
   u_txfb0   650.40     0.00  MX
   u_txfb1  1127.04     0.00  MX
 }
@@ -183,6 +183,55 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     } elseif {max([um $gap_x], [um $gap_y]) < $minimum_channel - 0.001} {
       fail [format "%s leave a channel of %.2f um" $pair [um [expr {max($gap_x, $gap_y)}]]]
     }
+  }
+}
+
+# ==============================================================================
+# SRAM pin reach
+# ==============================================================================
+
+# The first cell behind every SRAM signal pin stands at the pin: the nearest
+# load of an output and the driver of an input lie within pin_reach, the
+# halo and two rows of buffers. Pins tied to a constant are left out.
+set pin_reach [expr {[config_value MACRO_HALO] + 40.0}]
+foreach macro $macros {
+  set far {}
+  set pins 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set output  [$iterm isOutputSignal]
+    set nearest ""
+    set tied 0
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[string match sg13g2_tie* [$master getName]]} {
+        set tied 1
+      }
+      if {$other eq $iterm || [$master isBlock] || (!$output && ![$other isOutputSignal])} {
+        continue
+      }
+      lassign [$other getAvgXY] - x y
+      set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    incr pins
+    if {$nearest eq "" || $nearest > $pin_reach} {
+      lappend far [format "%s %s" [[$iterm getMTerm] getName] [expr {$nearest eq "" ? "none" : [format "%.0f um" $nearest]}]]
+    }
+  }
+  if {[llength $far] > 0} {
+    fail "[$macro getName]: [llength $far] of $pins signal pins without a cell within $pin_reach um ([join [lrange $far 0 3] {, }])"
+  } else {
+    pass "[$macro getName]: all $pins signal pins have a cell within $pin_reach um"
   }
 }
 
