@@ -23,8 +23,22 @@ repair_design_helper
 # paid by delay cells here. HOLD_SLACK_MARGIN adds a little for routing.
 repair_timing_helper
 
+# Clock buffers are padded by two sites a side while they are legalized, so
+# that no two abut on one rail. Signoff-2 had a buf_16 and two buf_8 side by
+# side at the correlators, on the worst VSS rail of the chip.
+set clock_buffers {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
+  set output [[sta::sta_to_db_inst $cell] getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    lappend clock_buffers $cell
+  }
+}
+utl::info CTS 901 "Placement padding on [llength $clock_buffers] clock buffers"
+set_placement_padding -instances $clock_buffers -left 2 -right 2
+
 detailed_placement
 check_placement -verbose
+set_placement_padding -instances $clock_buffers -left 0 -right 0
 global_connect
 
 estimate_parasitics -placement

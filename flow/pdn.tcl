@@ -23,8 +23,23 @@
 # SRAM straps, Metal5 at 3 um and 40 um pitch: an SRAM draws up to 6.3 mA per
 # rail, shared by eight straps fed from TopMetal1 every 100 um, under 0.5 mV.
 #
-# The sum, about 5 mV, leaves the rest of the 24 mV for the correlator and
-# ACS hot spot, which gets Metal4 straps once the first IR map shows it.
+# The sum, about 5 mV, leaves the rest of the 24 mV for the hot spots. In
+# signoff-2 the correlators reach 3.8 mV on VDD and 5.3 mV on VSS, of which
+# about 3.6 mV is already there at the mesh stripes. The densest 50 um tile
+# draws 100 mW/mm2, or 0.32 uA per um of rail, so a 100 um rail span between
+# stripes of one net adds 0.12 mV along the rail and about 0.1 mV in its
+# stacks. A VSS span under a buf_16 and two buf_8 side by side (39 uA) adds
+# 1.4 mV.
+#
+# Metal4 straps (hotspot_straps.tcl) halve those spans. One strap of each
+# net runs 5 um beside every stripe of the other net, over the boxes that
+# hold 90% of the correlator and ACS cells, and a 1 um Metal5 tap every
+# 50 um joins it to its own TopMetal1 stripe. Halving a span removes three
+# quarters of the rail share and half of the stack share, about 0.15 mV at
+# the densest tile and 0.7 mV at the clustered clock buffers. That current
+# passes a single-cut stack at each rail whatever the strap width, so the
+# straps are 0.30 um wide and take one Metal4 track each: 46 straps and
+# 21.6 mm on signoff-2's placement, 1% of the Metal4 tracks in the boxes.
 
 # ------------------------------------------------------------------------------
 # Global connections

@@ -17,3 +17,6 @@ report_tns
 
 # Buffers from repair join the supply nets by the grid's connection rules.
 global_connect
+
+# Supply straps over the hot spots, on the cells' global placement
+source [file join [file dirname [info script]] hotspot_straps.tcl]
