@@ -148,7 +148,8 @@ xcheck:
 # and corner. Every step runs even if an earlier one fails; the target fails
 # at the end if any step failed, and build/signoff/summary.txt lists them.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
+SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map \
+                views views_check
 
 .PHONY: signoff signoff_run scan_sim_final ir_map check_layers
 signoff: gds
@@ -172,9 +173,68 @@ signoff_run:
 scan_sim_final:
 	$(MAKE) scan_sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb SCAN_OUT=$(BUILD_DIR)/scan_final
 
-# Map of the static drop on VDD and VSS from the pin voltages of the sign-off
-# check 'ir', at the typical corner's 1.2 V, on a scale up to the 1.6% limit
-IR_DIR ?= $(SIGNOFF_OUT)/roscoff/ir
+# Maps of the static drop on VDD and VSS from the pin voltages of the sign-off
+# check 'ir', at the typical corner's 1.2 V: one up to the 1.6% limit, one up
+# to IR_SCALE_MV (the worst drop unless set, so that a before and an after
+# map can share it), and the worst pins over the die and the hot spots.
+IR_DIR      ?= $(SIGNOFF_OUT)/roscoff/ir
+IR_MAP      ?= $(BUILD_DIR)/ir_map
+IR_SCALE_MV ?= worst
+IR_MAP_ARGS  = --die $(wordlist 3,4,$(DIE_AREA)) --supply 1.2 --limit-pct 1.6 --pixel 8 \
+               --hotspot 'correlators=^u_core\.u_correlator_bank\.' \
+               --hotspot 'viterbi=^u_core\.u_viterbi\.(u_acs_array|u_traceback)\.' \
+               VDD=$(IR_DIR)/VDD.voltage.csv VSS=$(IR_DIR)/VSS.voltage.csv
 ir_map:
-	$(PYTHON) flow/ir_map.py --die $(wordlist 3,4,$(DIE_AREA)) --supply 1.2 --limit-pct 1.6 \
-	  --pixel 8 --out $(BUILD_DIR)/ir_map.png VDD=$(IR_DIR)/VDD.voltage.csv VSS=$(IR_DIR)/VSS.voltage.csv
+	$(PYTHON) flow/ir_map.py $(IR_MAP_ARGS) --out $(IR_MAP).png --table $(IR_MAP).txt
+	$(PYTHON) flow/ir_map.py $(IR_MAP_ARGS) --out $(IR_MAP)-hotspot.png --scale-mv $(IR_SCALE_MV)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, abstract, netlists, timing models, parasitics and mode constraints of
+# the final database in build/views. The GDS is the one that signoff judged,
+# and the parasitics are the sign-off run's own extraction, so signoff_run
+# must have run on the same database first.
+VIEWS_DIR     = $(BUILD_DIR)/views
+VIEWS_LOGS    = $(BUILD_DIR)/views_logs
+VIEWS_MODES   = func shift bist
+VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_JOBS   ?= 3
+VIEWS_FILES   = roscoff_chip.gds roscoff_chip.lef roscoff_chip.v roscoff_chip.pg.v \
+                $(foreach corner,$(VIEWS_CORNERS),roscoff_chip_$(corner).lib roscoff_chip_$(corner).spef) \
+                $(foreach mode,$(VIEWS_MODES),roscoff_chip_$(mode).sdc)
+VIEWS_ENV     = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOGS=$(VIEWS_LOGS) VIEWS_JOBS=$(VIEWS_JOBS) \
+                VIEWS_MODES="$(VIEWS_MODES)" VIEWS_CORNERS="$(VIEWS_CORNERS)"
+
+.PHONY: views views_check
+views:
+	rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	cp $(ORFS_RESULTS)/6_final.gds $(VIEWS_DIR)/roscoff_chip.gds
+	for corner in $(VIEWS_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/roscoff/parasitics/$$corner.spef $(VIEWS_DIR)/roscoff_chip_$$corner.spef || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
+	  VIEWS_ODB=$(ORFS_RESULTS)/6_final.odb $(VIEWS_ENV)
+	@for view in $(VIEWS_FILES); do \
+	  if [ ! -s $(VIEWS_DIR)/$$view ]; then echo "VIEWS FAIL: $$view is missing or empty"; exit 1; fi; \
+	done
+	@echo "VIEWS PASS: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
+
+# Each SDC with the netlist and SPEF of every corner, each timing model and
+# the abstract, in plain sta and openroad sessions
+views_check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/check_views.tcl RUN_LOG_NAME_STEM=views_check \
+	  CHECK_DIR=$(BUILD_DIR)/views_check $(VIEWS_ENV)
+
+# ------------------------------------------------------------------------------
+# Pinout
+# ------------------------------------------------------------------------------
+
+# Pad table of the final database in doc/pinout.rst, which is committed. The
+# script fails when the pads stand in another order than flow/floorplan.tcl
+# gives.
+.PHONY: pinout
+pinout:
+	PINOUT_ODB=$(ORFS_RESULTS)/6_final.odb openroad -exit -no_splash -no_init flow/pinout.tcl
