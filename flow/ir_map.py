@@ -85,18 +85,19 @@ GLYPHS = {
     "8": ["111", "101", "111", "101", "111"], "9": ["111", "101", "111", "001", "111"],
     ".": ["000", "000", "000", "000", "010"], " ": ["000", "000", "000", "000", "000"],
     "m": ["000", "000", "110", "111", "101"], "V": ["101", "101", "101", "101", "010"],
+    "D": ["110", "101", "101", "101", "110"], "S": ["111", "100", "111", "001", "111"],
 }
 
 
-def draw_text(image, text, left, top, size=3):
-    """Black text, top left corner at (left, top)."""
+def draw_text(image, text, left, top, size=3, value=0):
+    """Text in grey level value, top left corner at (left, top)."""
     for index, char in enumerate(text):
         for row, bits in enumerate(GLYPHS[char]):
             for column, bit in enumerate(bits):
                 if bit == "1":
                     x = left + (4 * index + column) * size
                     y = top + row * size
-                    image[y:y + size, x:x + size] = 0
+                    image[y:y + size, x:x + size] = value
 
 
 def middle_box(xs, ys):
@@ -198,6 +199,7 @@ def main():
             panel[[r1, r2], c1:c2 + 1] = 255
         left = gap + index * (columns + gap)
         image[gap:gap + rows, left:left + columns] = panel[::-1]
+        draw_text(image, net, left + 6, gap + 6, value=255)
 
         regions = [("die", numpy.ones(len(drops), dtype=bool))]
         for name, (x1, x2, y1, y2) in boxes:
