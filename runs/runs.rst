@@ -13,7 +13,7 @@ before the tree. Cell area is the standard-cell area without pads and SRAMs. A
 record of each run that decided something is in this folder
 (``synth-sizing.rst``, ``placement-timing.rst``, ``bench-mutants.rst``,
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
-``signoff-1.rst``, ``signoff-2.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -33,6 +33,7 @@ freeze-pl   43de0fd   placement    -1.15     --        --         --        --  
 signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     --        0      740,413
 signoff-2   8e41a1f   sign-off     +0.120    0.000     +0.084     0         0      737,760
 route-3     (1)       detailed     +0.163    0.000     +0.062     0         0      --
+fp1         (2)       global rte   +0.19     0.000     +0.10      14        --     723,034
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -48,5 +49,8 @@ SIGNOFF_FLAGS=--record``); its layout is ``signoff-2.png`` and its IR map
 ``ir-signoff-2.png``. (1) Trial ``route-3`` is the placement of ``signoff-2``
 routed again with the clock taps and ECO stage of the commit after
 ``signoff-2``; its slacks are the flow's extraction at the slow and fast
-corners of ``func``. The route-1 layout was also put through the sign-off checks with ``--only``
+corners of ``func``. (2) Trial ``fp1`` (``trial-fp1.rst``) is the first
+reworked north band from the floorplan to global routing on the frozen
+netlist; its slacks are the flow's after the tree, and global routing stopped
+with overflow. The route-1 layout was also put through the sign-off checks with ``--only``
 (``signoff-route-1.rst``).
