@@ -28,8 +28,8 @@ and 98.9% of its branches (15 points in code that constants switch off are not
 counted), against bars of 90%. Coverage runs in ``make test`` from then on.
 
 The eleven runs took 11.3 s of simulation together, the acquisition run 3.4 s
-of it. The 'all' draw meets its bar with no margin, so an RTL edit that moves
-the draw can take it below 26.
+of it. The 'all' draw met its bar with no margin, so an RTL edit that moved
+the draw could take it below 26. Section 4 raises it to 27.
 
 1 First measurement
 ===================
@@ -47,9 +47,11 @@ constant input bounds every correlator's peak) and a stuck transmit commit
 2 Survivors
 ===========
 
-The survivors of the final draw are listed below with the reason each one
-survives. The first six change no port in any reachable state, by the
-reasoning given; none of them was proved by a tool.
+The survivors of the draw after section 4 are listed below with the reason
+each one survives. They change no port in any reachable state, by the
+reasoning given; none of them was proved by a tool. Mutant 12
+(``pair_last_q`` in ``peak_search`` never reset) is set aside by the tool in
+that draw.
 
 =====  ==========================================  ==============================================================
 No.    Mutant                                      Reason
@@ -57,17 +59,13 @@ No.    Mutant                                      Reason
 1      ``carrier_loop`` proportional bit inverted  the hold path inverts it back before its only other reader
 10     ``ratio_commit`` never reset                its next value is 0 during reset, and the clock runs through
                                                    the two reset-release edges
-12     ``peak_search`` ``pair_last_q`` no reset    next value 0 during reset; its use is gated by a reset flop
 31     first stage of the system reset stuck at 1  ``sys_rst_n`` releases one edge early, when nothing is pending
 92     serializer count bit 6 inverted             the count never exceeds 59, and the end compare still matches
 101    TXFB0 guard compare inverted                the BIST release holds the datapath in reset past the window
-103    traceback ``read_first`` never set          a test hole: shows only on a long noisy stream (about 800,000
-                                                   cycles), beyond the 40 s budget of the runs
-104    ``tag_pulse`` never reset                   shows only when a datapath reset starts in the edge after the
-                                                   tags load, which the bench does not test
 =====  ==========================================  ==============================================================
 
-Survivors 103 and 104 are weaknesses of the testbench and stay listed here.
+Survivors 103 and 104 of the earlier draws, and the ``CODE_SLEW`` survivor of
+section 3, were test holes. Section 4 gives the tests that now catch them.
 
 3 Workload with 64-sample dwells
 ================================
@@ -98,3 +96,102 @@ what a search of this design gives. The SPI set-up takes about 29,800 cycles,
 which leaves room for one complete search in the window. In this draw a new
 survivor, bit 8 of the ``CODE_SLEW`` amount inverted in ``code_slew``, was not
 caught and stays a test hole; mutant 12 was proved equivalent this time.
+
+4 Tests for the three test holes
+================================
+
+Three directed checks were added to the ``decoder`` and ``range`` runs of
+``tb/roscoff_tb.sv``. The RTL and the mutant draw were not changed. The
+checks are listed below.
+
+=======  ===========================================  ===================================================================
+Mutant   Change                                       Check
+=======  ===========================================  ===================================================================
+32       bit 8 of the next ``remaining_q`` inverted   ``range``: two ``CODE_SLEW`` writes of 100, one landing on a
+         in ``code_slew``                             sample-phase edge and one between two, each delaying the next
+                                                      epoch by exactly 100 ticks (epoch spacing and RANGE_TAG_PHASE)
+103      traceback ``read_first`` never set           ``decoder``: a stream on which no survivors merge, with every
+                                                      decoded bit compared to a reference decoder in the bench
+104      ``tag_pulse`` never reset                    ``range``: a soft reset whose ``dp_rst_n`` falls in the edge
+                                                      that loads the tags, after which ``epoch_tag`` stays clear and
+                                                      the three tag registers read 0
+=======  ===========================================  ===================================================================
+
+The mutant of ``CODE_SLEW`` flips bit 8 of the count in every cycle. Ticks
+come only on sample-phase edges, so the slew is exact for writes of one edge
+parity and about 256 ticks too long for the other. The two earlier slews of
+the bench (in ``range`` and ``acquisition``) both landed on the exact parity,
+as the survivor showed. The new writes are placed with SPI edge 56 at
+a planned clk edge, 0.3 periods after it. The distance from edge 56 to the
+fall of ``dp_rst_n`` (6 or 7 edges) is measured on a first soft reset at the
+same phase. The same timing puts the second soft reset on the tag edge,
+S(5,002) + 1 after the lock.
+
+A traceback that starts in the wrong state only gives wrong bits when the
+survivors have not merged 64 steps back, which a clean loopback stream does
+not give. The new step runs the decoder in loopback up to about step 280
+(192 zero bits, then a frame of ones from TXFB1), reads ``DECODED_BITS`` to
+find the exact step, and then switches to tracking symbols at the fastest
+code rate. Six erasure pairs (0, 0) leave all path metrics equal. The pairs
+after them carry -1 or +1 for generator 171 and 0 for generator 133, which
+keep the metrics equal and send the two states of each butterfly to
+different predecessors, so no survivors merge. The traceback at step 351
+therefore depends on its start state through all 96 words, while the one
+before it ends on the ones of the loopback part, which is where the mutant
+starts it. A reference decoder in the bench, written from sections 5.2 and
+5.3 of the specification, gives the nine expected receive words. The step
+takes 72 tracking pairs (about 590,000 cycles) and adds about 4 s to the
+``decoder`` run, so the earlier estimate that such a test cannot fit the
+40 s budget was wrong.
+
+Each check was first run against a scratch copy of the RTL with the mutant
+applied by hand, built with the sign-off flags. Every run passed on the
+design, and each mutant failed only in its new step. The lines were these.
+
+.. code-block:: text
+
+   decoder: decoded word 8 (RXFB1 word 2) is 0x6fffffff, expected 0xaaffffff
+   range:   epoch_tag after a reset in the tag edge is 0x00000100, expected 0x00000000
+   range:   epoch after a slew written between sample-phase edges came 11740 cycles
+            after the previous one, expected 10490
+
+A scratch copy of the bench with its timing deliberately put one edge off
+showed that the guards of the new steps fail ("bench timing: ...").
+
+The run ``signoff run signoff/roscoff.toml -j 4 --only
+lock,design,bench,coverage,mutants`` with these bench changes gave these
+lines. The RTL, ``design.json`` and ``signoff/`` were those of commit 6492ca4,
+which are unchanged up to 004dd97.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 231 s
+   PASS  coverage     3 of 3 items passed, 235 s
+   PASS  mutants      2 of 2 items passed, 693 s
+           all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+           control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+The same run before the change, on the same RTL with its own output folder,
+drew the same mutants. The figures of both runs are given in the following
+table.
+
+==========================================  ===============  ===============
+Figure                                      Before           After
+==========================================  ===============  ===============
+Mutants caught, all                         26 of 30         27 of 30
+Mutants caught, control                     16 of 20         18 of 20
+Lines covered                               99.4%            99.4%
+Branches covered                            98.9%            98.9%
+Simulation time of the eleven runs          12.0 s           14.3 s
+``decoder`` run                             0.9 s            4.6 s
+``range`` run                               0.9 s            0.9 s
+==========================================  ===============  ===============
+
+Times are the Verilator wall times that the logs of the sign-off ``bench``
+check report, summed over the runs. In the mutant runs the ``decoder`` run
+with mutant 103 took 9.0 s, against a CPU limit of 42 s that the tool sets
+for each mutant run. The gate-level check ``gatesim`` was not run here. It
+repeats every run on two netlists from four starts, and the longer
+``decoder`` run adds about 590,000 cycles to each of them.

@@ -240,7 +240,7 @@ module roscoff_tb;
   // amplitude data_amplitude[m] instead of signal_amplitude. The periods are
   // cut as the tracking channel sums them (samples 2046m - 1 to 2046m + 2044).
   bit  signal_data        = 1'b0;
-  int  data_amplitude [0:63];
+  int  data_amplitude [0:255];
 
   // bench copies of the carrier table and the ranging code
   int cos_table [0:63];
@@ -282,7 +282,7 @@ module roscoff_tb;
       half_chip = int'(((position - signal_delay) % HALF_CHIPS + HALF_CHIPS) % HALF_CHIPS);
     sign      = code_chips[half_chip / 2] ? -1 : 1;
     if (signal_data)
-      sign *= (position + 1) / HALF_CHIPS < 64 ? data_amplitude[int'((position + 1) / HALF_CHIPS)] : 0;
+      sign *= (position + 1) / HALF_CHIPS < $size(data_amplitude) ? data_amplitude[int'((position + 1) / HALF_CHIPS)] : 0;
     angle     = 2.0 * 3.14159265358979 * signal_carrier_hz * real'(position) / 50.0e6 + signal_phase_rad;
     value_i   = int'(real'((signal_data ? 1 : signal_amplitude) * sign) * $cos(angle));
     value_q   = int'(real'((signal_data ? 1 : signal_amplitude) * sign) * $sin(angle));
@@ -1602,6 +1602,21 @@ module roscoff_tb;
     epoch_in = 1'b0;
   endtask
 
+  // SPI write whose edge 56 comes 0.3 clk periods after clk edge commit_edge
+  task automatic write_at_edge(input logic [14:0] address, input logic [31:0] data, input longint commit_edge);
+    real    frame_ns;
+    longint lead;
+    frame_ns = SCLK_HALF_NS * 111.0;
+    lead     = longint'($ceil(frame_ns / clk_period));
+    if (spi_busy || edge_number > commit_edge - lead - 20)
+      fail($sformatf("bench timing: no room for a write committed at edge %0d", commit_edge));
+    wait_until_edge(commit_edge - lead);
+    spi_next_gap = (real'(lead) + 0.3) * clk_period - frame_ns;
+    reg_write(address, data);
+    if (spi_commit_edge != commit_edge)
+      fail($sformatf("bench timing: SPI edge 56 after clk edge %0d, planned %0d", spi_commit_edge, commit_edge));
+  endtask
+
   // tx code on the DAC after an epoch_out pulse, one pulse after the call
   task automatic check_gold(input int value_index, input int pulses, input string where);
     int     base;
@@ -1648,8 +1663,15 @@ module roscoff_tb;
     logic [31:0] tag_phase  [0:15];
     logic [31:0] data;
     bit          pulsed     [0:15];
+    longint      reset_offset;
+    longint      tag_edge;
+    longint      next_edge;
+    longint      commit;
+    logic [31:0] phase_before;
+    logic [31:0] phase_after;
+    string       where;
 
-    watchdog_us = 1800.0;
+    watchdog_us = 2200.0;
     epochs = int'(range_case[0]);
     rows   = int'(range_case[1]);
     first_row_epoch = epochs - rows + 1;
@@ -1753,6 +1775,63 @@ module roscoff_tb;
         reg_write(REG_CODE_SELECT, gold_case[2 + 1 + 2 * int'(gold_case[1])]);
       if (k == epochs + 1)
         reg_write(REG_CODE_SLEW, 32'd100);
+    end
+
+    // A datapath reset that starts in the edge that loads the tags clears
+    // them and drops their epoch_tag. A first soft reset at the same clk
+    // phase gives the distance from SPI edge 56 to the fall of dp_rst_n.
+    step("soft reset in the tag edge");
+    quiet(1400);
+    write_at_edge(REG_SOFT_RESET, 32'h1, edge_number + 700);
+    wait_cycles(20);
+    wait_lock(400, "lock after soft reset");
+    reset_offset = dac_zero_edge - spi_commit_edge;
+    if (reset_offset < 6 || reset_offset > 7)
+      fail($sformatf("soft reset reached the DAC %0d edges after SPI edge 56, expected 6 or 7", reset_offset));
+    tag_edge = lock_rise_edge + 2 * longint'(range_case[2 + 1]);
+    clear_irqs();
+    wait_until_edge(tag_edge - 800);
+    quiet(1400);
+    write_at_edge(REG_SOFT_RESET, 32'h1, tag_edge - reset_offset);
+    wait_cycles(20);
+    wait_lock(400, "lock after the soft reset in the tag edge");
+    if (dac_zero_edge != tag_edge)
+      fail($sformatf("bench timing: dp_rst_n fell at edge %0d, planned %0d", dac_zero_edge, tag_edge));
+    expect_reg(REG_IRQ_PENDING, 32'h0, IRQ_EPOCH_TAG, "epoch_tag after a reset in the tag edge");
+    expect_reg(REG_RANGE_TAG_COUNT, 32'h0, 32'hFFFF_FFFF, "RANGE_TAG_COUNT after a reset in the tag edge");
+    expect_reg(REG_RANGE_TAG_CYCLES, 32'h0, 32'hFFFF_FFFF, "RANGE_TAG_CYCLES after a reset in the tag edge");
+    expect_reg(REG_RANGE_TAG_PHASE, 32'h0, 32'hFFFF_FFFF, "RANGE_TAG_PHASE after a reset in the tag edge");
+
+    // A slew of 100 delays the next epoch by exactly 100 ticks, whether its
+    // write lands on a sample-phase edge or between two. The write reaches
+    // the register at SPI edge 56 + reset_offset - 2.
+    step("slews written on both sample edges");
+    clear_irqs();
+    mark = irq_rises;
+    wait_irq_since(mark, 14000, tag_edge, "first epoch_tag after the reset");
+    if (tag_edge < 0)
+      return;
+    reg_read(REG_RANGE_TAG_PHASE, phase_before);
+    for (int parity = 0; parity < 2; parity++) begin
+      clear_irqs(IRQ_EPOCH_TAG);
+      mark   = irq_rises;
+      commit = edge_number + 600;
+      if ((commit + reset_offset - 2 - tag_edge) % 2 != parity)
+        commit++;
+      write_at_edge(REG_CODE_SLEW, 32'd100, commit);
+      wait_irq_since(mark, 14000, next_edge, "epoch_tag after the slew");
+      if (next_edge < 0)
+        return;
+      steps = steps_for_ticks(phase_before, NOMINAL_CODE_FREQ, HALF_CHIPS + 100);
+      where = (parity == 0) ? "on a sample-phase edge" : "between sample-phase edges";
+      if (next_edge - tag_edge != 2 * steps)
+        fail($sformatf("epoch after a slew written %s came %0d cycles after the previous one, expected %0d",
+                       where, next_edge - tag_edge, 2 * steps));
+      reg_read(REG_RANGE_TAG_PHASE, phase_after);
+      check_word($sformatf("RANGE_TAG_PHASE after a slew written %s", where), phase_after,
+                 phase_before + 32'(steps) * NOMINAL_CODE_FREQ);
+      tag_edge     = next_edge;
+      phase_before = phase_after;
     end
 
     // epoch_in high from the first cycle after rst_n ends
@@ -2282,6 +2361,77 @@ module roscoff_tb;
   endfunction
 
   // ===========================================================================
+  // Decoder reference
+  // ===========================================================================
+
+  // Symbol pairs from a datapath reset on, and the bits that the tracebacks
+  // deliver from them
+  localparam int          TRACE_STEPS       = 512;
+  localparam int          TRACE_FRAME_WORDS = 6;
+  localparam int          TRACE_ERASURES    = 6;
+  localparam logic [63:0] TRACE_PATTERN     = 64'h6D2B_79F0_C4A3_158E;
+
+  int          trace_symbol   [0:TRACE_STEPS-1][0:1];
+  logic [63:0] trace_decision [0:TRACE_STEPS-1];
+  bit          trace_bit      [0:TRACE_STEPS-1];
+
+  function automatic int symbol_cost(input int symbol, input bit code_bit);
+    if (code_bit)
+      return (symbol > 0) ? symbol : 0;
+    return (symbol < 0) ? -symbol : 0;
+  endfunction
+
+  function automatic int branch_cost(input int step, input bit input_bit, input logic [5:0] predecessor);
+    logic [6:0] coded;
+    coded = {input_bit, predecessor};
+    return symbol_cost(trace_symbol[step][0], ^(coded & 7'o171)) + symbol_cost(trace_symbol[step][1], ^(coded & 7'o133));
+  endfunction
+
+  // loopback pair of an encoder bit, the encoder state moved on
+  task automatic encode_pair(input int step, input bit data_bit, inout logic [5:0] state);
+    logic [6:0] coded;
+    coded = {data_bit, state};
+    trace_symbol[step][0] = ^(coded & 7'o171) ? -7 : 7;
+    trace_symbol[step][1] = ^(coded & 7'o133) ? -7 : 7;
+    state = coded[6:1];
+  endtask
+
+  // path metrics and decisions of every step, then the tracebacks that end
+  // in the given step or before it
+  function automatic void trace_decode(input int last_step);
+    logic [7:0] metric      [0:63];
+    logic [7:0] next_metric [0:63];
+    logic [7:0] cost0;
+    logic [7:0] cost1;
+    logic [7:0] difference;
+    logic [5:0] state;
+    int         predecessor;
+
+    for (int s = 0; s < 64; s++)
+      metric[s] = (s == 0) ? 8'd0 : 8'd16;
+    for (int n = 0; n <= last_step; n++) begin
+      for (int s = 0; s < 64; s++) begin
+        predecessor = 2 * (s % 32);
+        cost0       = metric[predecessor] + 8'(branch_cost(n, s / 32 == 1, 6'(predecessor)));
+        cost1       = metric[predecessor + 1] + 8'(branch_cost(n, s / 32 == 1, 6'(predecessor + 1)));
+        difference  = cost1 - cost0;
+        trace_decision[n][s] = difference[7];
+        next_metric[s]       = difference[7] ? cost1 : cost0;
+      end
+      metric = next_metric;
+    end
+
+    for (int n = 95; n <= last_step; n += 32) begin
+      state = 6'd0;
+      for (int m = n; m >= n - 95; m--) begin
+        if (m <= n - 64)
+          trace_bit[m] = state[5];
+        state = {state[4:0], trace_decision[m][state]};
+      end
+    end
+  endfunction
+
+  // ===========================================================================
   // Run: decoder
   // ===========================================================================
 
@@ -2298,8 +2448,12 @@ module roscoff_tb;
     real         cycles_per_bit;
     logic [6:0]  coded;
     logic [5:0]  encoder_state;
+    logic [31:0] expected;
+    int          loopback_pairs;
+    int          last_step;
+    int          frame_bits;
 
-    watchdog_us = 1600.0;
+    watchdog_us = 10500.0;
     words = int'(decoder_case[0]);
     bring_up(SOURCE_RANDOM);
     for (int w = 0; w < words; w++) begin
@@ -2403,7 +2557,7 @@ module roscoff_tb;
       data_amplitude[2 * b + 1] = 0;
       encoder_state = coded[6:1];
     end
-    for (int m = 14; m < 64; m++)
+    for (int m = 14; m < $size(data_amplitude); m++)
       data_amplitude[m] = 0;
     signal_fast       = 1'b1;
     signal_data       = 1'b1;
@@ -2437,6 +2591,71 @@ module roscoff_tb;
     if (data < 32)
       fail($sformatf("DECODED_BITS %0d after the tracking symbols and the zero frame", data));
     expect_reg(rx_address(0, 0), 32'h0000_0001, 32'hFFFF_FFFF, "RXFB0 word 0 decoded from tracking soft symbols");
+
+    // Loopback pairs (a zero frame, then a frame of ones from TXFB1) take the
+    // decoder to some step, and tracking pairs follow: six erasures, which
+    // leave all path metrics equal, then pairs of -1 or +1 for generator 171
+    // and 0 for generator 133. These keep the metrics equal and send the two
+    // states of each butterfly to different predecessors, so survivors never
+    // merge and the bits of the checked traceback depend on its start state.
+    step("traceback through unmerged survivors");
+    for (int m = 0; m < $size(data_amplitude); m++)
+      data_amplitude[m] = 0;
+    for (int pair = TRACE_ERASURES; 2 * pair < $size(data_amplitude); pair++)
+      data_amplitude[2 * pair] = TRACE_PATTERN[pair % 64] ? -100 : 200;
+    reg_write(REG_FRAME_WORDS, 32'(TRACE_FRAME_WORDS));
+    for (int w = 0; w < TRACE_FRAME_WORDS; w++)
+      reg_write(tx_address(1, w), 32'hFFFF_FFFF);
+    reg_write(REG_CONTROL, LOOPBACK | DECODER_EN);
+    quiet(1400);
+    reg_write(REG_SOFT_RESET, 32'h1);
+    while (status_lock === 1'b1)
+      @(tick);
+    stream_locked    = 1'b0;
+    stream_wait_lock = 1'b1;
+    reg_write(REG_TX_COMMIT, 32'h1);
+    reg_write(REG_CONTROL, DECODER_EN);
+    reg_read(REG_DECODED_BITS, data);
+    loopback_pairs = int'(data) + 127;
+    last_step      = 95;
+    while (last_step < loopback_pairs + TRACE_ERASURES + 63)
+      last_step += 32;
+    note($sformatf("%0d loopback pairs, traceback from step %0d checked", loopback_pairs, last_step));
+
+    // The traceback before the checked one must end on the ones, and the
+    // checked bits must fit the two receive sides.
+    frame_bits = 32 * TRACE_FRAME_WORDS;
+    if (data == 0 || last_step - 128 < frame_bits || last_step - 64 >= 2 * frame_bits)
+      fail($sformatf("bench timing: %0d loopback pairs give no traceback to check", loopback_pairs));
+    if (edge_number - lock_rise_edge > 2 * HALF_CHIPS - 700)
+      fail("bench timing: the first tracking pair may come before the decoder leaves loopback");
+
+    encoder_state = '0;
+    for (int n = 0; n < loopback_pairs; n++)
+      encode_pair(n, n >= frame_bits && n < 2 * frame_bits, encoder_state);
+    for (int n = loopback_pairs; n <= last_step; n++) begin
+      trace_symbol[n][0] = (n - loopback_pairs < TRACE_ERASURES) ? 0 : (TRACE_PATTERN[(n - loopback_pairs) % 64] ? -1 : 1);
+      trace_symbol[n][1] = 0;
+    end
+    trace_decode(last_step);
+
+    clear_irqs();
+    for (int symbol = 0; symbol < 2 * (last_step - loopback_pairs + 1); symbol++) begin
+      mark = irq_rises;
+      wait_irq_since(mark, 6000, ready[0], "epoch_tag");
+      if (ready[0] < 0)
+        return;
+      clear_irqs(IRQ_EPOCH_TAG);
+    end
+    reg_write(REG_CONTROL, LOOPBACK | DECODER_EN);
+    wait_cycles(400);
+    for (int w = 0; w < (last_step - 63) / 32; w++) begin
+      for (int b = 0; b < 32; b++)
+        expected[b] = trace_bit[32 * w + b];
+      reg_read(rx_address(w / TRACE_FRAME_WORDS, w % TRACE_FRAME_WORDS), data);
+      check_word($sformatf("decoded word %0d (RXFB%0d word %0d)", w, w / TRACE_FRAME_WORDS, w % TRACE_FRAME_WORDS),
+                 data, expected);
+    end
     signal_data   = 1'b0;
     sample_source = SOURCE_RANDOM;
     print_figures_common();
