@@ -22,11 +22,30 @@ file mkdir $::eco_dir
 # Extraction
 # ------------------------------------------------------------------------------
 
+# The kit's rules are nominal. Sign-off takes their capacitance times 1.12
+# at the slow corner and 0.88 at the fast one, which in run signoff-3 put
+# long ACS paths 0.6 ns behind this extraction at nominal, so each corner
+# gets its own scaled copy. extract_parasitics drops the router's patches
+# from the database it runs on (19,401 Min_Area markers in signoff-3), so it
+# runs in a separate session on a written copy.
+set ::eco_corners {slow 1.12 fast 0.88}
+
 proc eco_extract {name} {
-  set spef [file join $::eco_dir $name.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
+  set odb    [file join $::eco_dir $name.odb]
+  set script [file join $::eco_dir extract.tcl]
+  write_db $odb
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  foreach {corner factor} $::eco_corners {
+    puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $handle "adjust_rc -cc_factor $factor -gndc_factor $factor"
+    puts $handle "write_spef [file join $::eco_dir ${name}_$corner.spef]"
+  }
+  close $handle
+  exec openroad -exit -no_splash -no_init $script >& [file join $::eco_dir $name.log]
+  foreach {corner factor} $::eco_corners {
+    read_spef -corner $corner [file join $::eco_dir ${name}_$corner.spef]
+  }
 }
 
 set_propagated_clock [all_clocks]

@@ -70,8 +70,12 @@ proc mesh_stripes {net core} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} { continue }
+      # Only stripes that cross the whole core: the VSS pad straps are short
+      # TopMetal1 boxes beyond the core, and a strap taken beside one of
+      # them shorted VDD to VSS in run signoff-3.
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[$box getDY] > [$box getDX] && $centre > [$core xMin] && $centre < [$core xMax]} {
+      if {[$box getDY] > [$box getDX] && $centre > [$core xMin] && $centre < [$core xMax] &&
+          [$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} {
         lappend centres $centre
         set ::stripe_half [expr {[$box getDX] / 2}]
       }
