@@ -860,7 +860,10 @@ pins face the channel above TB, which is 244 um high. The SPI slave, register
 file, memory BIST and the receive side of the frame buffers are placed
 between the two macros by their nets, without a placement region. TB leaves
 channels of 123 um to ACQ0 in the west and 108 um to the core edge in the
-east, so the band reaches the centre on both sides of TB. Every SRAM signal
+east, so the band reaches the centre on both sides of TB. The channel above
+TB is kept for routing, except four rows under the receive frame buffers'
+pins, so that no part of the ACS array is placed across TB from the rest of
+its loop. Every SRAM signal
 pin whose nearest load (an output) or driver (an input) stands more than
 40 um away gets a buffer of its own just outside the halo, so that the first
 cell behind every pin stands at the pin.

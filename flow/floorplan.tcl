@@ -218,6 +218,19 @@ lassign [box_um $macro(u_txfb0)] - - tx_left_end tx_top
 lassign [box_um $macro(u_txfb1)] tx_right_start - - -
 create_blockage -region [list $tx_left_end [lindex $core_box 1] $tx_right_start $tx_top]
 
+# The channel above TB carries RXFB1's routes, and only the rows just below
+# the receive frame buffers' pins hold cells, for their pin buffers. In run
+# signoff-3 the channel was open, 447 of the 608 ACS flip-flops were placed
+# in it, away from the rest of their loop below TB, and their nets crossed
+# TB around its ends (197 fF on one wire), which missed setup by 0.51 ns.
+lassign [box_um $macro(u_tb)] tb_left - - tb_top
+lassign [box_um $macro(u_rxfb1)] - rx_bottom - -
+set halo_um    $::env(MACRO_HALO)
+set pin_rows   4
+set row_um     [expr {$row_height / double($dbu)}]
+create_blockage -region [list [expr {$tb_left - $halo_um}] [expr {$tb_top + $halo_um}] \
+                         [lindex $core_box 2] [expr {$rx_bottom - $halo_um - $pin_rows * $row_um}]]
+
 # ==============================================================================
 # North band
 # ==============================================================================
