@@ -13,7 +13,8 @@ before the tree. Cell area is the standard-cell area without pads and SRAMs. A
 record of each run that decided something is in this folder
 (``synth-sizing.rst``, ``placement-timing.rst``, ``bench-mutants.rst``,
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
-``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
+``trial-fp2.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -34,6 +35,8 @@ signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     --        0   
 signoff-2   8e41a1f   sign-off     +0.120    0.000     +0.084     0         0      737,760
 route-3     (1)       detailed     +0.163    0.000     +0.062     0         0      --
 fp1         (2)       global rte   +0.19     0.000     +0.10      14        --     723,034
+signoff-3   480add6   sign-off     -0.506    -12.95    +0.044     0         40053  747,588
+fp2         (3)       detailed     +0.150    0.000     +0.066     0         0      742,390
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -44,13 +47,20 @@ modes and corners, the DRC column is the router's count, and the area is the
 sign-off figure ``cell_area_um2``. Their global-route overflow was not read (both routed), and DRC is the sign-off routing check's rule count. ``freeze-pl`` is the placement of the
 frozen netlist on the old outline (52.3%), from which the outline of the
 freeze was computed; its WNS is the ``adc_strobe`` input with ideal clocks.
-Run ``signoff-2`` wrote ``runs/signoff.csv`` (``make signoff
-SIGNOFF_FLAGS=--record``); its layout is ``signoff-2.png`` and its IR map
+Run ``signoff-2`` recorded its figures with ``make signoff
+SIGNOFF_FLAGS=--record`` as well; its layout is ``signoff-2.png`` and its IR map
 ``ir-signoff-2.png``. (1) Trial ``route-3`` is the placement of ``signoff-2``
 routed again with the clock taps and ECO stage of the commit after
 ``signoff-2``; its slacks are the flow's extraction at the slow and fast
 corners of ``func``. (2) Trial ``fp1`` (``trial-fp1.rst``) is the first
 reworked north band from the floorplan to global routing on the frozen
 netlist; its slacks are the flow's after the tree, and global routing stopped
-with overflow. The route-1 layout was also put through the sign-off checks with ``--only``
+with overflow. Run ``signoff-3`` wrote ``runs/signoff.csv``; its DRC column
+is the sign-off drc count (the router's count after its ECO was 19,404),
+its TNS is over the 62 missing endpoints of ``func`` at the slow corner, its
+layout is ``signoff-3.png`` and its IR maps ``ir-signoff-3.png`` and
+``ir-signoff-3-hotspot.png``. (3) Trial ``fp2`` (``trial-fp2.rst``) is the
+floorplan of 6e34521 to detailed routing; its slacks are the flow's
+extraction at sign-off's slow and fast capacitance scaling, and its area is
+after global routing. The route-1 layout was also put through the sign-off checks with ``--only``
 (``signoff-route-1.rst``).
