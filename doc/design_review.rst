@@ -444,3 +444,45 @@ reported the cases below. The fixes are in the floorplan of the closing run.
 Trial ``fp1`` also overflowed global routing by 14 at TB's two upper
 corners, where the band's nets ran around TB through the 28 um left between
 its east end and the core edge. TB moved 60 um west for the closing run.
+
+6 Misses of run signoff-3
+=========================
+
+The closing run of the reworked floorplan (``runs/signoff-3.rst``) failed on
+the cases below. Their fixes are committed and have no sign-off run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The open channel above TB took 447 of the ACS array's 608 flip-flops
+       away from the rest of their loop below TB. Their nets went around
+       TB, since Metal5 over TB runs the wrong way: setup -0.506 ns at the
+       slow corner on 62 paths and 2.93 ns of slew on one net.
+     - serious
+     - The channel above TB is kept for routing except four rows under the
+       RXFB pins.
+     - trial ``fp2`` (+0.150 ns at the flow's extraction); ``signoff``
+       slack and electrical in the next run
+   * - M2
+     - The ECO stage extracted in the router's session, which drops the
+       router's patches: 19,401 minimum-area markers. It also extracted at
+       nominal capacitance, which sign-off scales by 1.12 at the slow
+       corner, so it read +0.086 ns on a path that failed by 0.506 ns.
+     - serious
+     - The stage extracts each corner at sign-off's scaling in a session of
+       its own on a written copy.
+     - the stage's report on the routed database of ``signoff-3``
+       (-0.506 ns); ``signoff`` routing and drc in the next run
+   * - M3
+     - The strap script took a VSS pad strap for a mesh stripe and laid a
+       VDD strap on the VSS stripe beside it: one short in routing and LVS.
+     - serious
+     - Only stripes that cross the whole core are taken.
+     - ``signoff`` routing and lvs in the next run
