@@ -50,6 +50,12 @@ dict for {unit pattern} $hotspot_units {
   }
   lassign [middle_range $xs] x1 x2
   lassign [middle_range $ys] y1 y2
+
+  # The cells are not legalized yet, so the box edges are snapped to the
+  # rows: an edge off the 5 nm grid gave 68 off-grid markers in signoff-3.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y1 [expr {[$core yMin] + int(ceil(($y1 - [$core yMin]) / double($row_height))) * $row_height}]
+  set y2 [expr {[$core yMin] + int(floor(($y2 - [$core yMin]) / double($row_height))) * $row_height}]
   set x1 [expr {max($x1, [$core xMin])}]
   set y1 [expr {max($y1, [$core yMin])}]
   set x2 [expr {min($x2, [$core xMax])}]
