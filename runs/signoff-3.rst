@@ -203,7 +203,11 @@ The power-virus run ``+test=workload`` on the final netlist, seed1:
   beside it, on the VSS stripe at x 702.68 to 706.68 um and through its via
   stack. Fix: only stripes that cross the whole core are taken (4dee200).
 - Offgrid Metal4 (drc): 68 markers where straps end along y 2203.7 to
-  2204.2 um between x 860 and 1010 um. Not yet traced.
+  2204.2 um between x 860 and 1010 um. The straps are placed on the global
+  placement, and the box edge came from cells not yet on the rows: a strap
+  ended at y 2203.688 um, off the 5 nm grid. Fix: the box edges are snapped
+  to the rows (4fa5f03); on the global placement of trial
+  ``fp2`` no strap coordinate is then off the grid.
 
 Trial ``fp2`` (``trial-fp2.rst``) ran the first two fixes from the
 floorplan to detailed routing.

@@ -38,14 +38,16 @@ and every function check pass. These items are open, each listed in
   ECO's extraction in the router's session dropped the router's patches;
 - one VDD-to-VSS short on Metal4 (routing and LVS): a hot-spot strap was
   laid beside a pad strap taken for a mesh stripe;
+- 68 Metal4 off-grid markers where hot-spot straps ended at an edge taken
+  from the unlegalized placement;
 - `routing:top_layer` counts the bond-pad port pins as nets above Metal5, a
   `tool:` row (see below).
 
-The commits after `signoff-3` fix the first three at their cause: the
+The commits after `signoff-3` fix the first four at their cause: the
 channel above TB is kept for routing except the rows under the RXFB pins
 (6e34521), the ECO extracts in its own session at the sign-off corners'
-scaling (4dee200), and the strap script takes only stripes that cross the
-core (4dee200). These fixes have no sign-off run yet; trial `fp2`
+scaling (4dee200), the strap script takes only stripes that cross the core
+(4dee200) and snaps its box edges to the rows (4fa5f03). These fixes have no sign-off run yet; trial `fp2`
 (`runs/trial-fp2.rst`) shows the first two at the flow's own extraction.
 The testbench's directed tests for the three mutant survivors (836499a) came
 after `signoff-3` as well; their figures are from the function run of that
