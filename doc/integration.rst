@@ -489,8 +489,9 @@ above Metal5, in place of the ``top_layer`` item.
 Later commits carry fixes for these items: the channel above TB is blocked
 for cells except four rows under the RXFB pins (commit 6e34521), and the ECO
 extraction runs in a session of its own while hot-spot straps take only
-stripes that cross the whole core (commit 4dee200). None of them has had a
-sign-off run yet.
+stripes that cross the whole core (commit 4dee200), and the straps' box
+edges are snapped to the rows, which removes the Metal4 off-grid markers
+(commit 4fa5f03). None of them has had a sign-off run yet.
 
 Of the misses of run ``signoff-2``, all but the ``top_layer`` item are closed
 in run ``signoff-3``. The ``clk`` skew at the slow corner was 0.704 ns in the
