@@ -5,10 +5,15 @@
 # Runs in the detailed router's session, since the router cannot take up
 # the routes of a database written and read back (DRT-1010 on its own pin
 # patches). The routed wires are extracted with the kit's rules, and only if
-# an endpoint misses does the ECO change anything: cells on failing paths
-# are sized up or their pins swapped, never buffered, so every net keeps its
-# routed topology. The changed cells are legalized and their nets routed
-# again.
+# an endpoint misses does the ECO change anything. Setup: cells on failing
+# paths are sized up, and nothing else, since a sized cell keeps its nets
+# and their extracted parasitics. Pins are not swapped: a swap leaves the
+# swapped nets without parasitics, and in the closing run of commit 0f5e6b1
+# one swap that repair_timing valued at +0.126 ns lost 0.016 ns once routed
+# and extracted. Hold: a delay buffer goes in front of each failing
+# endpoint, timed with no wire on its new nets, which can only understate
+# the delay that hold needs. The changed cells are legalized, their nets
+# routed again and the design extracted again, for up to ECO_ROUNDS rounds.
 
 # The flow sources this file inside a procedure, so its names are global.
 set ::eco_margin 0.05
@@ -57,40 +62,71 @@ utl::info FLW 60 [format "routed, extracted: setup %.3f ns, hold %.3f ns" $setup
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
 
+# Hold margin: this extraction read sign-off's figures within a picosecond
+# on the routed database of signoff-3.
+set ::eco_hold_margin 0.03
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set ::eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set ::eco_rounds 3
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set ::eco_rounds $::env(ECO_ROUNDS)
+}
+
 if {$setup_before >= $::eco_margin && $hold_before >= 0} {
   utl::info FLW 61 "no ECO needed"
   return
 }
 
-# ------------------------------------------------------------------------------
-# Sizing
-# ------------------------------------------------------------------------------
-
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin $::eco_margin -sequence "sizeup,swap" -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
 
-# ------------------------------------------------------------------------------
-# Routing of the changed nets
-# ------------------------------------------------------------------------------
+set setup_now $setup_before
+set hold_now  $hold_before
+for {set round 1} {$round <= $::eco_rounds} {incr round} {
+  # The first round repairs up to the margin, later ones only what misses.
+  set setup_floor [expr {$round == 1 ? $::eco_margin : 0.0}]
+  if {$setup_now >= $setup_floor && $hold_now >= 0} {
+    break
+  }
 
-if {[info exists ::all_args]} {
-  detailed_route {*}$::all_args
-} else {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  # ----------------------------------------------------------------------------
+  # Sizing and hold buffers
+  # ----------------------------------------------------------------------------
+
+  global_route -start_incremental
+  if {$setup_now < $::eco_margin} {
+    repair_timing -setup -setup_margin $::eco_margin -sequence "sizeup" -verbose
+  }
+  if {$hold_now < $::eco_hold_margin} {
+    repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  # ----------------------------------------------------------------------------
+  # Routing of the changed nets
+  # ----------------------------------------------------------------------------
+
+  if {[info exists ::all_args]} {
+    detailed_route {*}$::all_args
+  } else {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 62 "nets left unrouted after ECO round $round"
+  }
+
+  eco_extract eco$round
+  set setup_now [sta::worst_slack -max]
+  set hold_now  [sta::worst_slack -min]
+  utl::info FLW 63 [format "after ECO round %d: setup %.3f ns (was %.3f), hold %.3f ns (was %.3f)" \
+                      $round $setup_now $setup_before $hold_now $hold_before]
 }
-if {![design_is_routed]} {
-  utl::error FLW 62 "nets left unrouted after the ECO"
+if {$setup_now < 0 || $hold_now < 0} {
+  utl::warn FLW 64 [format "the ECO ends with setup %.3f ns and hold %.3f ns" $setup_now $hold_now]
 }
-
-eco_extract eco
-set setup_after [sta::worst_slack -max]
-set hold_after  [sta::worst_slack -min]
-utl::info FLW 63 [format "after the ECO: setup %.3f ns (was %.3f), hold %.3f ns (was %.3f)" \
-                    $setup_after $setup_before $hold_after $hold_before]
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3

@@ -29,9 +29,9 @@ place-2b    97d5037   placement    -1.29     -9.97     --         --        --  
 place-3     cca7191   placement    -1.19     -1.49     --         --        --     683,581
 place-4     f16416b   placement    -1.21     -1.99     --         --        --     673,814
 route-1     8ccb6c0   fill cells   -0.050    -0.050    +0.005     0         0      --
-route-2     5c7c547   sign-off     +0.228    0.000     +0.041     --        0      729,378
+route-2     5c7c547   sign-off     +0.228    0.000     +0.041     0         0      729,378
 freeze-pl   43de0fd   placement    -1.15     --        --         --        --     683,334
-signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     --        0      740,413
+signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     0         0      740,413
 signoff-2   8e41a1f   sign-off     +0.120    0.000     +0.084     0         0      737,760
 route-3     (1)       detailed     +0.163    0.000     +0.062     0         0      --
 fp1         (2)       global rte   +0.19     0.000     +0.10      14        --     723,034
@@ -44,7 +44,7 @@ overflow or DRC figures.
 
 From ``route-2`` on, setup and hold are the worst of the sign-off run over all
 modes and corners, the DRC column is the router's count, and the area is the
-sign-off figure ``cell_area_um2``. Their global-route overflow was not read (both routed), and DRC is the sign-off routing check's rule count. ``freeze-pl`` is the placement of the
+sign-off figure ``cell_area_um2``. Their global-route overflow was read afterwards from the global-route logs kept from those runs (GRT-0096, total overflow 0 on every layer), and DRC is the sign-off routing check's rule count. ``freeze-pl`` is the placement of the
 frozen netlist on the old outline (52.3%), from which the outline of the
 freeze was computed; its WNS is the ``adc_strobe`` input with ideal clocks.
 Run ``signoff-2`` recorded its figures with ``make signoff
