@@ -73,7 +73,49 @@ if {[info exists ::env(ECO_ROUNDS)]} {
   set ::eco_rounds $::env(ECO_ROUNDS)
 }
 
-if {$setup_before >= $::eco_margin && $hold_before >= 0} {
+# Input pads: the core side of an input pad (p2c) is a weak driver that
+# placement repair leaves alone, and in the closing run of commit 0f5e6b1
+# test_mode's pad drove 0.48 pF across the die, 1.328 ns of slew against the
+# I/O library's default limit of 1.2 ns. Each p2c pin over 90% of that limit
+# gets a buffer beside the pad that takes over all its loads.
+set ::eco_pad_slew [expr {0.9 * 1.2}]
+proc eco_pad_pins {} {
+  set over {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_IOPad*"] \
+                 -filter "direction == output"] {
+    if {![string match */p2c [get_full_name $pin]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $::eco_pad_slew} {
+      utl::info FLW 65 [format "%s: %.3f ns of slew" [get_full_name $pin] $slew]
+      lappend over [get_full_name $pin]
+    }
+  }
+  return $over
+}
+
+proc eco_pad_buffers {pins round} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set dbu   [$block getDefUnits]
+  set inset [expr {5 * $dbu}]
+  foreach name $pins {
+    set iterm [$block findITerm $name]
+    set box   [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set inst [lindex [split $name /] 0]
+    insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+      -buffer_cell sg13g2_buf_8 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco${round}_${inst}_buf
+  }
+}
+
+set pad_pins [eco_pad_pins]
+if {$setup_before >= $::eco_margin && $hold_before >= 0 && [llength $pad_pins] == 0} {
   utl::info FLW 61 "no ECO needed"
   return
 }
@@ -87,7 +129,7 @@ set hold_now  $hold_before
 for {set round 1} {$round <= $::eco_rounds} {incr round} {
   # The first round repairs up to the margin, later ones only what misses.
   set setup_floor [expr {$round == 1 ? $::eco_margin : 0.0}]
-  if {$setup_now >= $setup_floor && $hold_now >= 0} {
+  if {$setup_now >= $setup_floor && $hold_now >= 0 && [llength $pad_pins] == 0} {
     break
   }
 
@@ -96,6 +138,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   # ----------------------------------------------------------------------------
 
   global_route -start_incremental
+  eco_pad_buffers $pad_pins $round
   if {$setup_now < $::eco_margin} {
     repair_timing -setup -setup_margin $::eco_margin -sequence "sizeup" -verbose
   }
@@ -122,11 +165,13 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   eco_extract eco$round
   set setup_now [sta::worst_slack -max]
   set hold_now  [sta::worst_slack -min]
+  set pad_pins  [eco_pad_pins]
   utl::info FLW 63 [format "after ECO round %d: setup %.3f ns (was %.3f), hold %.3f ns (was %.3f)" \
                       $round $setup_now $setup_before $hold_now $hold_before]
 }
-if {$setup_now < 0 || $hold_now < 0} {
-  utl::warn FLW 64 [format "the ECO ends with setup %.3f ns and hold %.3f ns" $setup_now $hold_now]
+if {$setup_now < 0 || $hold_now < 0 || [llength $pad_pins] > 0} {
+  utl::warn FLW 64 [format "the ECO ends with setup %.3f ns, hold %.3f ns and %d pad pins over %.2f ns of slew" \
+                      $setup_now $hold_now [llength $pad_pins] $::eco_pad_slew]
 }
 report_checks -path_delay max -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -group_path_count 5 -format end -digits 3
