@@ -449,7 +449,8 @@ its east end and the core edge. TB moved 60 um west for the closing run.
 =========================
 
 The closing run of the reworked floorplan (``runs/signoff-3.rst``) failed on
-the cases below. Their fixes are committed and have no sign-off run yet.
+the cases below. Run ``signoff-4`` (``runs/signoff-4.rst``) is the
+sign-off run of their fixes, and found none of them again.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +470,7 @@ the cases below. Their fixes are committed and have no sign-off run yet.
      - The channel above TB is kept for routing except four rows under the
        RXFB pins.
      - trial ``fp2`` (+0.150 ns at the flow's extraction); ``signoff``
-       slack and electrical in the next run
+       slack and electrical in ``signoff-4`` (no ACS path or net misses)
    * - M2
      - The ECO stage extracted in the router's session, which drops the
        router's patches: 19,401 minimum-area markers. It also extracted at
@@ -479,10 +480,54 @@ the cases below. Their fixes are committed and have no sign-off run yet.
      - The stage extracts each corner at sign-off's scaling in a session of
        its own on a written copy.
      - the stage's report on the routed database of ``signoff-3``
-       (-0.506 ns); ``signoff`` routing and drc in the next run
+       (-0.506 ns); ``signoff`` routing and drc in ``signoff-4`` (no
+       marker)
    * - M3
      - The strap script took a VSS pad strap for a mesh stripe and laid a
        VDD strap on the VSS stripe beside it: one short in routing and LVS.
      - serious
      - Only stripes that cross the whole core are taken.
-     - ``signoff`` routing and lvs in the next run
+     - ``signoff`` routing and lvs in ``signoff-4`` (no short)
+
+7 Misses of run signoff-4
+=========================
+
+Run ``signoff-4`` (``runs/signoff-4.rst``) failed on the cases below, all
+three in the ECO stage after detailed routing. The fixes are in
+``flow/eco.tcl``; run ``signoff-5`` is their sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M4
+     - The ECO swapped one pin pair that repair_timing valued at
+       +0.126 ns; the swapped nets had lost their extracted parasitics in
+       that estimate, and routed and extracted the path read -0.088 ns
+       (setup, code tracking loop, slow corner).
+     - serious
+     - Setup is repaired by sizing alone, and every round is routed and
+       extracted again before the next.
+     - the stage's report (+0.156 ns); ``signoff`` slack in
+       ``signoff-5``
+   * - M5
+     - The ECO repaired setup only: hold -0.018 ns at RXFB0 ``A_DIN[2]``
+       at the slow corner.
+     - serious
+     - Delay buffers to a margin of 0.03 ns, for up to three extracted
+       rounds; the first round read -0.125 ns at another pin of the same
+       SRAMs, and the second +0.036 ns.
+     - the stage's report; ``signoff`` slack in ``signoff-5``
+   * - M6
+     - The core side of ``test_mode``'s input pad drove 0.48 pF of wire to
+       a gate 1.7 mm away: 1.328 ns of slew against the I/O library's
+       limit of 1.2 ns. Placement repair does not buffer the pads' nets.
+     - moderate
+     - A buffer beside each input pad whose core-side slew is over 90% of
+       its limit.
+     - ``signoff`` electrical in ``signoff-5``

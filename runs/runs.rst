@@ -14,7 +14,7 @@ record of each run that decided something is in this folder
 (``synth-sizing.rst``, ``placement-timing.rst``, ``bench-mutants.rst``,
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
 ``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
-``trial-fp2.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``trial-fp2.rst``, ``signoff-4.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -37,6 +37,7 @@ route-3     (1)       detailed     +0.163    0.000     +0.062     0         0   
 fp1         (2)       global rte   +0.19     0.000     +0.10      14        --     723,034
 signoff-3   480add6   sign-off     -0.506    -12.95    +0.044     0         40053  747,588
 fp2         (3)       detailed     +0.150    0.000     +0.066     0         0      742,390
+signoff-4   0f5e6b1   sign-off     -0.088    -0.088    -0.018     0         0      742,327
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -63,4 +64,6 @@ layout is ``signoff-3.png`` and its IR maps ``ir-signoff-3.png`` and
 floorplan of 6e34521 to detailed routing; its slacks are the flow's
 extraction at sign-off's slow and fast capacitance scaling, and its area is
 after global routing. The route-1 layout was also put through the sign-off checks with ``--only``
-(``signoff-route-1.rst``).
+(``signoff-route-1.rst``). Run ``signoff-4`` (``signoff-4.rst``) is the sign-off run of the fixes of
+``signoff-3``'s misses; its DRC column is the sign-off drc count, and its
+hold figure is at the slow corner.
