@@ -238,3 +238,30 @@ views_check:
 .PHONY: pinout
 pinout:
 	PINOUT_ODB=$(ORFS_RESULTS)/6_final.odb openroad -exit -no_splash -no_init flow/pinout.tcl
+
+# ------------------------------------------------------------------------------
+# Pad timing windows
+# ------------------------------------------------------------------------------
+
+# Windows at the pads, strobe capture and worst slacks of mode func at each
+# sign-off corner, on the final database with the sign-off run's extraction,
+# in the table layout of doc/integration.rst (4.3, 4.4, 4.6). Each corner
+# has a session of its own. PORT_WINDOWS_RUN names the run in the tables.
+PORT_WINDOWS_DIR     = $(BUILD_DIR)/port_windows
+PORT_WINDOWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PORT_WINDOWS_RUN    ?= unnamed
+
+.PHONY: port_windows
+port_windows:
+	rm -rf $(PORT_WINDOWS_DIR) $(BUILD_DIR)/port_windows.txt
+	mkdir -p $(PORT_WINDOWS_DIR)
+	for corner in $(PORT_WINDOWS_CORNERS); do \
+	  PORT_WINDOWS_CORNER=$$corner PORT_WINDOWS_ODB=$(ORFS_RESULTS)/6_final.odb \
+	  PORT_WINDOWS_SPEF=$(SIGNOFF_OUT)/roscoff/parasitics/$$corner.spef \
+	  PORT_WINDOWS_RESULT=$(PORT_WINDOWS_DIR)/$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -no_init -threads 1 flow/port_windows.tcl \
+	    > $(PORT_WINDOWS_DIR)/$$corner.log 2>&1 || { tail -n 5 $(PORT_WINDOWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	PORT_WINDOWS_DIR=$(PORT_WINDOWS_DIR) PORT_WINDOWS_CORNERS="$(PORT_WINDOWS_CORNERS)" \
+	  PORT_WINDOWS_RUN=$(PORT_WINDOWS_RUN) PORT_WINDOWS_TABLE=$(BUILD_DIR)/port_windows.txt \
+	  openroad -exit -no_splash -no_init flow/port_windows.tcl
