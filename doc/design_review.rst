@@ -494,7 +494,8 @@ sign-off run of their fixes, and found none of them again.
 
 Run ``signoff-4`` (``runs/signoff-4.rst``) failed on the cases below, all
 three in the ECO stage after detailed routing. The fixes are in
-``flow/eco.tcl``; run ``signoff-5`` is their sign-off run.
+``flow/eco.tcl``, and run ``signoff-5`` (``runs/signoff-5.rst``) found
+none of them again.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +515,7 @@ three in the ECO stage after detailed routing. The fixes are in
      - Setup is repaired by sizing alone, and every round is routed and
        extracted again before the next.
      - the stage's report (+0.156 ns); ``signoff`` slack in
-       ``signoff-5``
+       ``signoff-5`` (+0.176 ns at the slow corner)
    * - M5
      - The ECO repaired setup only: hold -0.018 ns at RXFB0 ``A_DIN[2]``
        at the slow corner.
@@ -522,7 +523,8 @@ three in the ECO stage after detailed routing. The fixes are in
      - Delay buffers to a margin of 0.03 ns, for up to three extracted
        rounds; the first round read -0.125 ns at another pin of the same
        SRAMs, and the second +0.036 ns.
-     - the stage's report; ``signoff`` slack in ``signoff-5``
+     - the stage's report (+0.036 ns); ``signoff`` slack in ``signoff-5``
+       (+0.046 ns)
    * - M6
      - The core side of ``test_mode``'s input pad drove 0.48 pF of wire to
        a gate 1.7 mm away: 1.328 ns of slew against the I/O library's
@@ -530,4 +532,4 @@ three in the ECO stage after detailed routing. The fixes are in
      - moderate
      - A buffer beside each input pad whose core-side slew is over 90% of
        its limit.
-     - ``signoff`` electrical in ``signoff-5``
+     - ``signoff`` electrical in ``signoff-5`` (no pin over its limit)

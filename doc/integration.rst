@@ -18,27 +18,25 @@ pads and seven SRAMs. Its ports and registers are specified in
 ``interface.rst`` and its function in ``specification.rst``. Section numbers
 of the form "specification 9.2" refer to those files.
 
-Measured figures come from run ``signoff-3``, a ``make signoff`` of commit
-480add6 on a clean clone. A row that still names run ``signoff-2``, a
-``make signoff`` of commit 8e41a1f whose GDS took the metal fill of commit
-464ae86 (``runs/signoff-2.rst``), holds a figure that ``signoff-3`` did not
-measure again. Run ``signoff-3`` ended in SIGNOFF FAIL, so the chip is not
-signed off (section 9). Measured figures stand in tables with a run column,
-so that a later run can replace them row by row. Figures that rest on the
-SRAMs' Liberty models are marked as estimates.
+Measured figures come from run ``signoff-5``, a ``make signoff`` of commit
+781e413 on a clean clone, which is release 1.0. A row that still names run
+``signoff-3`` (commit 480add6, ``runs/signoff-3.rst``) holds a figure that
+``signoff-5`` did not measure again. Run ``signoff-5`` ended in
+SIGNOFF OPEN, with only the ``routing:top_layer`` ``tool:`` item open (section 9). Measured figures stand in tables with a run
+column, so that a later run can replace them row by row. Figures that rest
+on the SRAMs' Liberty models are marked as estimates.
 
-The main figures of the chip are listed below. The core and the count of
-logic cells were not read again from run ``signoff-3``.
+The main figures of the chip are listed below.
 
 ===================================  ===========================================  =========
 Item                                 Value                                        Run
 ===================================  ===========================================  =========
-Die, seal ring included              2,312.64 x 2,760 um (6.383 mm2)              signoff-3
-Core                                 1,552.80 x 2,003.40 um                       signoff-3
-Logic cells, buffers and ties aside  32,349                                       signoff-3
-Flip-flops                           5,717                                        signoff-3
-SRAMs                                7, 0.934 mm2                                 signoff-3
-Pads                                 73 (53 signal, 12 core supply, 8 IO supply)  signoff-3
+Die, seal ring included              2,312.64 x 2,760 um (6.383 mm2)              signoff-5
+Core                                 1,552.80 x 2,003.40 um                       signoff-5
+Logic cells, buffers and ties aside  32,349                                       signoff-5
+Flip-flops                           5,717                                        signoff-5
+SRAMs                                7, 0.934 mm2                                 signoff-5
+Pads                                 73 (53 signal, 12 core supply, 8 IO supply)  signoff-5
 ===================================  ===========================================  =========
 
 The chip is timed at the three corners below. Each corner takes the I/O
@@ -100,15 +98,15 @@ are listed below.
 ==============================================  ==========================  =========
 Figure                                          Value                       Run
 ==============================================  ==========================  =========
-Window of the workload run                      298,440 to 449,360 ns       signoff-3
-Total power (estimate)                          65.6 mW                     signoff-3
-Clock network                                   18.8 mW                     signoff-3
-Sequential cells                                26.3 mW                     signoff-3
-Combinational cells                             8.1 mW                      signoff-3
-SRAMs (estimate)                                4.8 mW, of which TB 4.5 mW  signoff-3
-Pad cells                                       7.5 mW                      signoff-3
-Leakage                                         0.01 mW                     signoff-3
-Load of the IR analysis, pads aside (estimate)  58.1 mW, 48.4 mA at 1.20 V  signoff-3
+Window of the workload run                      298,440 to 449,360 ns       signoff-5
+Total power (estimate)                          64.5 mW                     signoff-5
+Clock network                                   18.6 mW                     signoff-5
+Sequential cells                                26.3 mW                     signoff-5
+Combinational cells                             7.1 mW                      signoff-5
+SRAMs (estimate)                                4.8 mW, of which TB 4.5 mW  signoff-5
+Pad cells                                       7.5 mW                      signoff-5
+Leakage                                         0.01 mW                     signoff-5
+Load of the IR analysis, pads aside (estimate)  56.9 mW, 47.4 mA at 1.20 V  signoff-5
 ==============================================  ==========================  =========
 
 3.2 IR drop
@@ -119,19 +117,20 @@ ideal supplies at the six pads of each rail. The specification's limit is 2%
 at 1.25 times the virus power, which is 1.6% (19.2 mV) at the virus power
 itself. The results are listed below.
 
-====  ===============  =========  ==========================  =========
-Rail  Worst drop       Mean drop  Worst instance              Run
-====  ===============  =========  ==========================  =========
-VDD   3.82 mV (0.32%)  2.25 mV    ``clkbuf_0_core_clk_regs``  signoff-3
-VSS   3.74 mV (0.31%)  2.03 mV    ``clktap_5``                signoff-3
-====  ===============  =========  ==========================  =========
+====  ===============  =========  =========================================================  =========
+Rail  Worst drop       Mean drop  Worst instance                                             Run
+====  ===============  =========  =========================================================  =========
+VDD   4.09 mV (0.34%)  2.51 mV    ``hold6598``                                               signoff-5
+VSS   3.95 mV (0.33%)  2.19 mV    ``clkbuf_5_28__f_u_core.u_correlator_bank.common_clk``     signoff-5
+====  ===============  =========  =========================================================  =========
 
 Both drops are estimates, because the SRAMs' currents come from their Liberty
 models. The worst instance of each rail shares its voltage with the cells
-beside it (VDD near (1207, 1327) um, VSS near (1343, 1837) um). At 1.25 times
-the virus power the drops scale to 4.78 mV (0.40%) and 4.68 mV (0.39%),
+beside it (VDD near (1294, 1652) um, VSS near (942, 1633) um). At 1.25 times
+the virus power the drops scale to 5.11 mV (0.43%) and 4.94 mV (0.41%),
 against 24 mV. The grid of the run has the Metal4 straps over the correlator
-and ACS hot spots. The map is ``runs/ir-signoff-3.png``.
+and ACS hot spots. The maps are ``runs/ir-signoff-5.png`` and, on a scale up
+to 5.3 mV, ``runs/ir-signoff-5-hotspot.png``.
 
 4 Board timing
 ==============
@@ -145,23 +144,23 @@ pad. The chip's clock insertion delay therefore takes part in those budgets,
 and the specification limits it to 3.5 ns, with 0.7 ns of skew over all
 sinks. The tree is listed below. Insertion delay and skew are the project's
 clock report (late arrivals with the 5% derate), the same in all three modes.
-The port register figures come from the sign-off clock check over the 43
+The port register figures come from the sign-off clock check over the 44
 port registers of ``clk``; the largest offset is the sign-off figure
 ``port_skew_ns`` over every mode and corner.
 
 ============================================  =======  ===============  =================  =========
 Figure                                        Corner   Limit            Value              Run
 ============================================  =======  ===============  =================  =========
-``clk`` insertion delay, earliest to latest   slow     at most 3.5 ns   1.316 to 1.931 ns  signoff-3
-``clk`` insertion delay, earliest to latest   fast     at most 3.5 ns   0.585 to 0.903 ns  signoff-3
-``clk`` skew                                  slow     at most 0.7 ns   0.615 ns           signoff-3
-``clk`` skew                                  fast     at most 0.7 ns   0.319 ns           signoff-3
-``spi_sclk`` insertion delay                  slow     none             1.522 to 1.548 ns  signoff-3
-``spi_sclk`` insertion delay                  fast     none             0.694 to 0.727 ns  signoff-3
-Port registers, mean arrival                  slow     none             1.645 ns           signoff-3
-Port registers, mean arrival                  fast     none             0.704 ns           signoff-3
-Port registers, largest offset from the mean  any      sign-off 0.5 ns  0.211 ns           signoff-3
-Clock pin slew                                typical  at most 150 ps   65 ps              signoff-3
+``clk`` insertion delay, earliest to latest   slow     at most 3.5 ns   1.377 to 1.875 ns  signoff-5
+``clk`` insertion delay, earliest to latest   fast     at most 3.5 ns   0.626 to 0.898 ns  signoff-5
+``clk`` skew                                  slow     at most 0.7 ns   0.497 ns           signoff-5
+``clk`` skew                                  fast     at most 0.7 ns   0.272 ns           signoff-5
+``spi_sclk`` insertion delay                  slow     none             1.494 to 1.510 ns  signoff-5
+``spi_sclk`` insertion delay                  fast     none             0.674 to 0.687 ns  signoff-5
+Port registers, mean arrival                  slow     none             1.664 ns           signoff-5
+Port registers, mean arrival                  fast     none             0.714 ns           signoff-5
+Port registers, largest offset from the mean  any      sign-off 0.5 ns  0.193 ns           signoff-5
+Clock pin slew                                typical  at most 150 ps   130 ps             signoff-5
 ============================================  =======  ===============  =================  =========
 
 4.2 Budgets
@@ -191,11 +190,12 @@ Ports                                Reference edge        Board delay          
 -----------------------
 
 The windows that the chip needs at its inputs and gives at its outputs follow
-from the slack of each port group. The slacks were taken from the final
-database, the sign-off extraction and the ``func`` constraints of the run, in
-an STA session of their own, and mode ``bist`` gives the same. Every port
-slack that the sign-off timing of the run also reports (148 of them over the
-three modes) is equal to it. Times are at the pads and count from the rising edge
+from the slack of each port group. ``make port_windows`` takes the slacks
+from the final database, the sign-off extraction and the ``func``
+constraints of a run, in one STA session a corner, and mode ``bist`` gives
+the same. On the build of run ``signoff-3`` its port slacks agreed with the
+sign-off timing's within 3e-6 ns wherever the sign-off report names the same
+path, and it gave every figure of that run's tables. Times are at the pads and count from the rising edge
 of ``clk`` at its pad, or of ``spi_sclk`` for the SPI. The setup time of an
 input is its capture period less its input delay and its setup slack, and its
 hold time is its minimum input delay less its hold slack. The latest change
@@ -206,25 +206,25 @@ uncertainty. The windows are listed below in ns.
 ===================================  =========================================  ====  =======  ====  =========
 Ports                                Window                                     Slow  Typical  Fast  Run
 ===================================  =========================================  ====  =======  ====  =========
-``adc_i``, ``adc_q``                 setup before the sample-phase edge         1.16  1.10     1.03  signoff-3
-``adc_i``, ``adc_q``                 hold after the sample-phase edge           1.25  0.84     0.61  signoff-3
-``adc_strobe``                       setup before every edge                    0.69  0.82     0.84  signoff-3
-``adc_strobe``                       hold after every edge                      1.15  0.77     0.54  signoff-3
-``dac_i``, ``dac_q``, ``epoch_out``  latest change after the loading edge       7.00  4.24     2.83  signoff-3
-``dac_i``, ``dac_q``, ``epoch_out``  earliest change after the loading edge     5.05  2.91     1.92  signoff-3
-``status_lock``, ``status_irq``      latest change after the loading edge       6.76  4.10     2.79  signoff-3
-``status_lock``, ``status_irq``      earliest change after the loading edge     5.72  3.27     2.14  signoff-3
-``spi_mosi``                         setup before the rising ``spi_sclk`` edge  1.36  1.25     1.16  signoff-3
-``spi_cs_n``                         fall before the first rising ``spi_sclk``  3.74  2.68     2.04  signoff-3
-``spi_miso``                         latest change after the rising edge        6.37  3.89     2.66  signoff-3
-``spi_miso``                         earliest change after the rising edge      5.55  3.20     2.10  signoff-3
+``adc_i``, ``adc_q``                 setup before the sample-phase edge         1.16  1.11     1.04  signoff-5
+``adc_i``, ``adc_q``                 hold after the sample-phase edge           1.24  0.82     0.57  signoff-5
+``adc_strobe``                       setup before every edge                    0.67  0.81     0.84  signoff-5
+``adc_strobe``                       hold after every edge                      1.17  0.78     0.55  signoff-5
+``dac_i``, ``dac_q``, ``epoch_out``  latest change after the loading edge       7.07  4.28     2.85  signoff-5
+``dac_i``, ``dac_q``, ``epoch_out``  earliest change after the loading edge     5.13  2.96     1.95  signoff-5
+``status_lock``, ``status_irq``      latest change after the loading edge       6.47  3.93     2.69  signoff-5
+``status_lock``, ``status_irq``      earliest change after the loading edge     5.43  3.12     2.05  signoff-5
+``spi_mosi``                         setup before the rising ``spi_sclk`` edge  1.46  1.33     1.21  signoff-5
+``spi_cs_n``                         fall before the first rising ``spi_sclk``  3.05  2.24     1.75  signoff-5
+``spi_miso``                         latest change after the rising edge        6.33  3.86     2.64  signoff-5
+``spi_miso``                         earliest change after the rising edge      5.53  3.18     2.09  signoff-5
 ===================================  =========================================  ====  =======  ====  =========
 
-An ADC word must therefore be stable at the pads from 1.16 ns before to 1.25
+An ADC word must therefore be stable at the pads from 1.16 ns before to 1.24
 ns after its sample-phase edge, where the budget provides 11 ns and 9 ns. A
-DAC or epoch value settles within 7.00 ns of its loading edge and holds until
-at least 1.92 ns after the converter edge 20 ns later, which gives the
-converter 13.00 ns of setup against the 8 ns of the budget. ``spi_mosi`` and
+DAC or epoch value settles within 7.07 ns of its loading edge and holds until
+at least 1.95 ns after the converter edge 20 ns later, which gives the
+converter 12.93 ns of setup against the 8 ns of the budget. ``spi_mosi`` and
 ``spi_cs_n`` change on the falling edge, so their hold is met by half a
 period (49.41 ns of hold slack for ``spi_mosi`` at the slow corner, run
 ``signoff-3``).
@@ -244,11 +244,11 @@ that still meets setup (pad and route plus setup time less 0.7 ns).
 ==============================================  =====  =======  =====  =========
 Figure                                          Slow   Typical  Fast   Run
 ==============================================  =====  =======  =====  =========
-Falling strobe through the input pad and route  1.472  1.214    1.033  signoff-3
-Clock arrival at the strobe register            1.503  0.950    0.641  signoff-3
-Setup time of the strobe register               0.422  0.252    0.152  signoff-3
-Setup slack                                     0.309  0.184    0.156  signoff-3
-Lowest clock arrival that meets setup           1.19   0.77     0.49   signoff-3
+Falling strobe through the input pad and route  1.480  1.218    1.036  signoff-5
+Clock arrival at the strobe register            1.527  0.963    0.651  signoff-5
+Setup time of the strobe register               0.422  0.251    0.151  signoff-5
+Setup slack                                     0.326  0.194    0.164  signoff-5
+Lowest clock arrival that meets setup           1.20   0.77     0.49   signoff-5
 ==============================================  =====  =======  =====  =========
 
 The fast corner leaves the least margin, and the strobe is the chip's worst
@@ -285,22 +285,20 @@ on-chip variation, are listed below in ns.
 =====  =====  ======  =======  ======  =========
 Mode   Check  Slow    Typical  Fast    Run
 =====  =====  ======  =======  ======  =========
-func   setup  -0.506  +0.184   +0.156  signoff-3
-func   hold   +0.243  +0.136   +0.044  signoff-3
-shift  setup  +8.295  +8.647   +8.885  signoff-3
-shift  hold   +0.243  +0.139   +0.075  signoff-3
-bist   setup  -0.506  +0.184   +0.156  signoff-3
-bist   hold   +0.243  +0.136   +0.044  signoff-3
+func   setup  +0.176  +0.194   +0.164  signoff-5
+func   hold   +0.046  +0.056   +0.055  signoff-5
+shift  setup  +8.342  +8.674   +8.901  signoff-5
+shift  hold   +0.235  +0.123   +0.061  signoff-5
+bist   setup  +0.176  +0.194   +0.164  signoff-5
+bist   hold   +0.046  +0.056   +0.055  signoff-5
 =====  =====  ======  =======  ======  =========
 
-Setup fails at the slow corner in modes ``func`` and ``bist``. The worst path
-runs inside the ACS array, from ``slot_cycle[6]`` to
-``butterfly[6].high_choice[20]``, and 62 of the 12,357 setup endpoints miss
-by 12.95 ns in all (section 9). At the typical and fast corners the worst
-setup path is the ``adc_strobe`` input of section 4.4. The worst hold path of
-``func`` and ``bist`` at those corners ends at ``A_ADDR[2]`` of RXFB1, so
-those two hold slacks are estimates, because they rest on the SRAM's Liberty
-hold time.
+Every mode meets setup and hold at every corner. At the slow corner the
+worst setup path ends at ``u_core.u_tracking.acc_e_i_q[23]`` in the code
+tracking loop, and at the typical and fast corners it is the ``adc_strobe``
+input of section 4.4. The worst hold path of ``func`` and ``bist`` at every
+corner ends at ``A_DIN[5]`` of RXFB0, so those hold slacks are estimates,
+because they rest on the SRAM's Liberty hold time.
 
 5 Reset
 =======
@@ -353,17 +351,17 @@ way, capture from three random start states).
 =====  ============  ============  ==========  ===================  =============  =========
 Chain  Scan input    Scan output   Flip-flops  Fed by SRAM outputs  Captured X, Z  Run
 =====  ============  ============  ==========  ===================  =============  =========
-0      ``adc_i[0]``  ``dac_i[0]``  1,430       64                   0              signoff-3
-1      ``adc_i[1]``  ``dac_i[1]``  1,429       49                   0              signoff-3
-2      ``adc_i[2]``  ``dac_i[2]``  1,429       79                   0              signoff-3
-3      ``adc_i[3]``  ``dac_i[3]``  1,429       64                   0              signoff-3
+0      ``adc_i[0]``  ``dac_i[0]``  1,430       54                   0              signoff-5
+1      ``adc_i[1]``  ``dac_i[1]``  1,429       46                   0              signoff-5
+2      ``adc_i[2]``  ``dac_i[2]``  1,429       28                   0              signoff-5
+3      ``adc_i[3]``  ``dac_i[3]``  1,429       128                  0              signoff-5
 =====  ============  ============  ==========  ===================  =============  =========
 
 The flow writes the order of every chain, from scan input to scan output, to
 ``scan_chains.txt`` beside the final database. The SRAMs are not on the
 chains, and their wrappers hold both macro enables low while ``test_mode`` is
 high, so the macros keep their power-up contents. The 256 flip-flops that an
-SRAM output reaches through logic (run ``signoff-3``) therefore capture
+SRAM output reaches through logic (run ``signoff-5``) therefore capture
 unknown values and must be masked at unload. ``tests/scan_netlist.tcl`` finds them in the netlist,
 and the scan simulation leaves them unjudged.
 
@@ -420,9 +418,9 @@ testbench's BIST run gave the results below.
 ===================  =======================================================  =========
 Netlist              Result                                                   Run
 ===================  =======================================================  =========
-RTL                  pass                                                     signoff-3
-Synthesized netlist  pass from start states seed1, seed2, seed3 and all ones  signoff-3
-Final netlist        pass from start states seed1, seed2, seed3 and all ones  signoff-3
+RTL                  pass                                                     signoff-5
+Synthesized netlist  pass from start states seed1, seed2, seed3 and all ones  signoff-5
+Final netlist        pass from start states seed1, seed2, seed3 and all ones  signoff-5
 ===================  =======================================================  =========
 
 8 Hand-off views
@@ -432,7 +430,7 @@ Final netlist        pass from start states seed1, seed2, seed3 and all ones  si
 ``build/views``, and ``make views_check`` loads each of them in a plain STA
 or OpenROAD session that reads nothing else. ``make signoff`` runs both after
 the sign-off run, because the SPEF views are that run's own extraction. In
-run ``signoff-3`` both passed (``VIEWS PASS: 13 views``, ``VIEWS CHECK PASS:
+run ``signoff-5`` both passed (``VIEWS PASS: 13 views``, ``VIEWS CHECK PASS:
 13 sessions``). The views are listed below.
 
 ===============  ==============================================================
@@ -449,55 +447,24 @@ SDC              constraints, one file per mode (``func``, ``shift``, ``bist``)
 9 Open items and what was not checked
 =====================================
 
-Run ``signoff-3`` ended in SIGNOFF FAIL. The items that it left open are
-listed below, as its sign-off log gives them.
+Run ``signoff-5`` ended in SIGNOFF OPEN, with only the ``routing:top_layer`` ``tool:`` item open. The one item that it left open is
+listed below, as its sign-off log gives it.
 
 ===============================================  =======================================================  =========
 Item                                             Figure                                                   Run
 ===============================================  =======================================================  =========
-Setup, slow corner, ``func`` and ``bist``        -0.506 ns in the ACS array, 62 of 12,357 endpoints miss  signoff-3
-Slew, slow corner, every mode (limit 2.507 ns)   2.93 ns at ``_51592_/Y`` and ``_51593_/B1`` (ACS net)    signoff-3
-Routing rule Min_Area on Metal2, Metal3, Metal4  19,401 markers (16,981, 1,910 and 510)                   signoff-3
-Routing rule Metal_Spacing on Metal2             3 markers on ``u_turnaround.u_divider.quotient_q[3]``    signoff-3
-Routing shorts                                   VDD to VSS on Metal4 at (705.12, 1202.04) um             signoff-3
-Routing above Metal5 (``tool:`` row)             53 signal pins on the bond pads                          signoff-3
-DRC                                              40,053 markers: minimum area on Metal2 to Metal4,        signoff-3
-                                                 7 Metal2 width and space, 68 Metal4 off grid;
-                                                 GatPoly density (GFil.g) passes
-LVS shorts                                       VDD to VSS, one short, named at cell ``_28154_``         signoff-3
+Routing above Metal5 (``tool:`` row)             53 signal pins on the bond pads                          signoff-5
 ===============================================  =======================================================  =========
 
-The ACS array was split across TB. The open channel above TB took 447 of its
-608 flip-flops away from the rest of their loop below the macro, so some of
-their nets are long. The slowest path misses setup by 0.506 ns, and the net
-between ``_51592_`` and ``_51593_`` carries 197 fF over 249 um, which gives
-the slew miss. The sign-off log lists that slew miss as open, because the
-wildcard pending row of RXFB1's pins from run ``signoff-2`` matched it.
-RXFB1's pins themselves are within their limits in this run (``A_DOUT[31]``
-and ``A_DOUT[28]`` at 8.1 fF and 8.8 fF behind their new pin buffers).
+The sign-off check counts the bond-pad port pins on TopMetal2 as nets above
+Metal5. ``tests/check_layers.tcl`` shows that no signal wire or via lies
+above Metal5, in place of that item.
 
-The Min_Area and Metal2 spacing markers lie where the router had placed its
-patches. The ECO stage extracted parasitics in the router's session, and
-that extraction drops the patches from the database. The short is a Metal4
-hot-spot strap laid over a VSS stripe, because the strap script took a VSS
-pad strap for a mesh stripe. LVS reports one short of VDD to VSS and names
-it at the supply pins of cell ``_28154_`` (1653.84, 773.01 um), not at a
-place on the grid, while the routing check finds no other supply short than
-the strap. ``tests/check_layers.tcl`` shows that no signal wire or via lies
-above Metal5, in place of the ``top_layer`` item.
-
-Later commits carry fixes for these items: the channel above TB is blocked
-for cells except four rows under the RXFB pins (commit 6e34521), and the ECO
-extraction runs in a session of its own while hot-spot straps take only
-stripes that cross the whole core (commit 4dee200), and the straps' box
-edges are snapped to the rows, which removes the Metal4 off-grid markers
-(commit 4fa5f03). None of them has had a sign-off run yet.
-
-Of the misses of run ``signoff-2``, all but the ``top_layer`` item are closed
-in run ``signoff-3``. The ``clk`` skew at the slow corner was 0.704 ns in the
-clock report of ``signoff-2`` and is 0.615 ns, RXFB1's output loads (119.7 fF
-and 82.75 fF) and BIST input slew (0.714 ns) are within their limits, and the
-kit's density deck reads 16.69% of GatPoly (at least 15%, rule GFil.g).
+The misses of runs ``signoff-3`` and ``signoff-4`` are closed in run
+``signoff-5``: setup, hold and slew at every corner in every mode, the
+minimum-area, spacing and off-grid markers, and the VDD to VSS short. The
+``clk`` skew at the slow corner is 0.497 ns, RXFB1's output loads and BIST
+input slew are within their limits, and the GatPoly density passes.
 
 The following were not analysed, or rest on models:
 
@@ -509,8 +476,9 @@ The following were not analysed, or rest on models:
   Metal1.
 - The IR analysis takes ideal supplies at the pads and leaves out the pad
   cells' own current, IOVDD and IOVSS, the bond wires, the package and the
-  board. It solves each rail on its own, so the VDD to VSS short of run
-  ``signoff-3`` does not show in its figures.
+  board. It solves each rail on its own, so a short between the rails
+  would not show in its figures (LVS and the routing check find none in run
+  ``signoff-5``).
 - Power uses the activity of a simulation without cell delays, so glitch
   power is left out.
 - Simultaneous switching of the outputs on the IO supply, and the order in
@@ -519,7 +487,7 @@ The following were not analysed, or rest on models:
   pads, whose LEF gives no gate area.
 - DRC and LVS treat the SRAMs, pad cells, pad fillers, corners and bond pads
   as black boxes. DRC markers inside them where a bond pad meets its pad cell
-  (Pad.fR rules, 906 in run ``signoff-2``) are not counted.
+  (Pad.fR rules, 906 in run ``signoff-5``) are not counted.
 - Extraction uses the kit's nominal rules, and the slow and fast corners take
   its capacitance times 1.12 and 0.88.
 - The two-cycle paths of the converter and status ports are not proved by
@@ -527,12 +495,12 @@ The following were not analysed, or rest on models:
   high only on sample-phase edges, and on the testbench's check of the DAC
   timing.
 - The final netlist was proved equal to the RTL with ``scan_en`` and
-  ``test_mode`` at 0 only, and 114 of its 18,328 compare points rest on
-  20,000 random cycles (run ``signoff-3``).
+  ``test_mode`` at 0 only, and 112 of its 18,328 compare points rest on
+  20,000 random cycles (run ``signoff-5``).
 - The release of the ``spi_sclk`` domain by ``rst_n`` is listed as a crossing
   with its reason and was not verified.
 - No test patterns were generated and no fault coverage was measured. The
   scan simulation covers shift and capture.
 - The hand-off views are built by ``make views`` and read back by
   ``make views_check`` in every ``make signoff``; both passed in run
-  ``signoff-3``. The Liberty views are written for mode ``func`` only.
+  ``signoff-5``. The Liberty views are written for mode ``func`` only.

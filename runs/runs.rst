@@ -14,7 +14,7 @@ record of each run that decided something is in this folder
 (``synth-sizing.rst``, ``placement-timing.rst``, ``bench-mutants.rst``,
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
 ``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
-``trial-fp2.rst``, ``signoff-4.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -38,6 +38,7 @@ fp1         (2)       global rte   +0.19     0.000     +0.10      14        --  
 signoff-3   480add6   sign-off     -0.506    -12.95    +0.044     0         40053  747,588
 fp2         (3)       detailed     +0.150    0.000     +0.066     0         0      742,390
 signoff-4   0f5e6b1   sign-off     -0.088    -0.088    -0.018     0         0      742,327
+signoff-5   781e413   sign-off     +0.164    0.000     +0.046     0         0      742,549
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -66,4 +67,8 @@ extraction at sign-off's slow and fast capacitance scaling, and its area is
 after global routing. The route-1 layout was also put through the sign-off checks with ``--only``
 (``signoff-route-1.rst``). Run ``signoff-4`` (``signoff-4.rst``) is the sign-off run of the fixes of
 ``signoff-3``'s misses; its DRC column is the sign-off drc count, and its
-hold figure is at the slow corner.
+hold figure is at the slow corner. Run ``signoff-5`` (``signoff-5.rst``) is release 1.0: SIGNOFF OPEN
+with only the ``routing:top_layer`` tool row; it wrote ``runs/signoff.csv``,
+its DRC column is the sign-off drc count, its setup figure is at the fast
+corner (+0.176 ns at the slow corner), its layout is ``signoff-5.png`` and
+its IR maps ``ir-signoff-5.png`` and ``ir-signoff-5-hotspot.png``.
