@@ -310,8 +310,9 @@ that called for it.
 
 A reading of the layout of run ``signoff-2`` (floorplan, constraints, flow
 settings, run records, layout and IR pictures) found the cases listed below.
-No flow was run for it. The covering run of every row is the closing run
-``signoff-3``, recorded in ``runs/signoff-3.rst``.
+No flow was run for it. The covering run of every row is run ``signoff-3``
+(``runs/signoff-3.rst``), and every check in the last column passed again
+in run ``signoff-5`` (``runs/signoff-5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +392,9 @@ The reworked floorplan of row L1 was given, with the requirements and
 section 12 of the specification, to a reviewer who had no part in it. The
 reviewer measured trial placement ``fp1`` (TB at (720, 1300), an inclusive
 region over the north band, the first version of the pin buffers) and
-reported the cases below. The fixes are in the floorplan of the closing run.
+reported the cases below. The fixes are in the floorplan of run
+``signoff-3``, and every check in the last column passed in run
+``signoff-5`` (``runs/signoff-5.rst``), the covering run of each row.
 
 .. list-table::
    :header-rows: 1
