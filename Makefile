@@ -86,9 +86,10 @@ CLOCK_ODB ?= $(firstword $(wildcard $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/
                                     $(ORFS_RESULTS)/4_cts.odb))
 
 .PHONY: clock_report
+CLOCK_REPORT_DIR ?= $(BUILD_DIR)/clock_report
 clock_report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT_DIR=$(BUILD_DIR)/clock_report
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR)
 
 # ------------------------------------------------------------------------------
 # Tests (the continuous integration set)
@@ -102,8 +103,9 @@ PLACED_ODB   = $(ORFS_RESULTS)/3_place.odb
 test:
 	$(MAKE) -j2 test_function test_layout
 
-# Testbench on the RTL, with coverage and mutants
-test_function: model_selftest
+# Testbench on the RTL, with coverage and mutants; the ECO's patch must
+# still apply to the RTL
+test_function: model_selftest eco1_source
 	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 model_selftest:
@@ -140,26 +142,41 @@ xcheck:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole flow from the checkout to the sealed and filled GDS, then the
-# project's own checks on that build (floorplan, pads and utilization on the
-# placed database; scan shift and capture on the final netlist; clock
-# insertion delay and skew in every mode at the slow and fast corners; the
-# four-state reset check), then the sign-off run of every check in every mode
-# and corner. Every step runs even if an earlier one fails; the target fails
-# at the end if any step failed, and build/signoff/summary.txt lists them.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map \
-                views views_check
+# The whole flow from the checkout to the sealed and filled GDS of release
+# 1.0, then two branches side by side. Release 1.0: the project's own checks
+# on its build (floorplan, pads and utilization on the placed database; scan
+# shift and capture on the final netlist; clock insertion delay and skew in
+# every mode at the slow and fast corners; the four-state reset check) and
+# the sign-off run of signoff/roscoff.toml. ECO 1: its build from the release
+# database, its own checks, the sign-off run of signoff/roscoff_eco1.toml and
+# the hand-off views. Every step runs even if an earlier one fails; the
+# target fails at the end if any step failed, and build/signoff/summary.txt
+# lists them.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
+ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
+                     eco1_signoff_run eco1_ir_map views views_check
 
-.PHONY: signoff signoff_run scan_sim_final ir_map check_layers
+.PHONY: signoff signoff_release signoff_eco1 signoff_run scan_sim_final ir_map check_layers
 signoff: gds
-	@mkdir -p $(SIGNOFF_OUT); : > $(SIGNOFF_OUT)/summary.txt
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary*.txt
+	@$(MAKE) -j2 signoff_release signoff_eco1
+	@cat $(SIGNOFF_OUT)/summary_roscoff.txt $(SIGNOFF_OUT)/summary_eco1.txt > $(SIGNOFF_OUT)/summary.txt
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@tail -n 1 $(SIGNOFF_OUT)/signoff_run.log $(SIGNOFF_OUT)/eco1_signoff_run.log
+	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
+
+signoff_release:
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  echo "$$result $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary.txt; \
+	  echo "$$result roscoff $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary_roscoff.txt; \
 	done
-	@tail -n 1 $(SIGNOFF_OUT)/signoff_run.log
-	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
+
+signoff_eco1:
+	@for step in $(ECO1_SIGNOFF_STEPS); do \
+	  if $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$result roscoff_eco1 $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary_eco1.txt; \
+	done
 
 # Signal wires on Metal5 and below, ports above only on the bond pads
 check_layers:
@@ -193,9 +210,11 @@ ir_map:
 # ------------------------------------------------------------------------------
 
 # GDS, abstract, netlists, timing models, parasitics and mode constraints of
-# the final database in build/views. The GDS is the one that signoff judged,
-# and the parasitics are the sign-off run's own extraction, so signoff_run
-# must have run on the same database first.
+# the hand-off database, ECO 1's, in build/views. The GDS is the one that
+# signoff judged, and the parasitics are the sign-off run's own extraction,
+# so eco1_signoff_run must have run on the same database first.
+VIEWS_RESULTS    ?= $(ECO1_RESULTS)
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/roscoff_eco1/parasitics
 VIEWS_DIR     = $(BUILD_DIR)/views
 VIEWS_LOGS    = $(BUILD_DIR)/views_logs
 VIEWS_MODES   = func shift bist
@@ -211,12 +230,12 @@ VIEWS_ENV     = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LOGS=$(VIEWS_LOGS) VIEWS_JOBS=$(VIE
 views:
 	rm -rf $(VIEWS_DIR) $(VIEWS_LOGS)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
-	cp $(ORFS_RESULTS)/6_final.gds $(VIEWS_DIR)/roscoff_chip.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/roscoff_chip.gds
 	for corner in $(VIEWS_CORNERS); do \
-	  cp $(SIGNOFF_OUT)/roscoff/parasitics/$$corner.spef $(VIEWS_DIR)/roscoff_chip_$$corner.spef || exit 1; \
+	  cp $(VIEWS_PARASITICS)/$$corner.spef $(VIEWS_DIR)/roscoff_chip_$$corner.spef || exit 1; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views \
-	  VIEWS_ODB=$(ORFS_RESULTS)/6_final.odb $(VIEWS_ENV)
+	  VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb $(VIEWS_ENV)
 	@for view in $(VIEWS_FILES); do \
 	  if [ ! -s $(VIEWS_DIR)/$$view ]; then echo "VIEWS FAIL: $$view is missing or empty"; exit 1; fi; \
 	done
@@ -265,3 +284,115 @@ port_windows:
 	PORT_WINDOWS_DIR=$(PORT_WINDOWS_DIR) PORT_WINDOWS_CORNERS="$(PORT_WINDOWS_CORNERS)" \
 	  PORT_WINDOWS_RUN=$(PORT_WINDOWS_RUN) PORT_WINDOWS_TABLE=$(BUILD_DIR)/port_windows.txt \
 	  openroad -exit -no_splash -no_init flow/port_windows.tcl
+
+# ==============================================================================
+# ECO 1, release 1.1: SRAM read bypass in test mode
+# ==============================================================================
+
+# Release 1.0 above stays as it was built. The ECO patches a copy of the RTL,
+# synthesizes it with the same script, and edits the final database of 1.0.
+ECO1_DIR       = $(BUILD_DIR)/eco1
+ECO1_SOURCE    = $(ECO1_DIR)/source
+ECO1_NEW_FILES = rtl/sram_read_select.sv
+ECO1_FILES     = $(addprefix $(ECO1_SOURCE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(ECO1_NEW_FILES))
+ECO1_ORFS_WORK = $(ECO1_DIR)/orfs
+ECO1_RESULTS   = $(ECO1_ORFS_WORK)/results/ihp-sg13g2/roscoff_chip/base
+ECO1_ORFS      = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                 WORK_HOME=$(ECO1_ORFS_WORK) VERILOG_FILES="$(ECO1_FILES)"
+
+.PHONY: eco1_source eco1_synth
+
+# Patched copy of the RTL
+eco1_source:
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl $(ECO1_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < eco/read_select.patch
+
+# Synthesis of the patched RTL with the release's script. The read-select
+# modules stay levels of their own there; the flat copy is the reference
+# netlist of the ECO's sign-off, and the cells of each read-select instance
+# go to a list for the ECO stage.
+ECO1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach macro,RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+eco1_synth: eco1_source
+	rm -rf $(ECO1_ORFS_WORK)
+	$(ECO1_ORFS) synth
+	yosys -q -l $(ECO1_DIR)/flatten.log -p "\
+	  $(foreach lib,$(ECO1_LIBERTY),read_liberty -lib $(lib);) \
+	  read_verilog $(ECO1_RESULTS)/1_2_yosys.v; hierarchy -check -top roscoff_chip; \
+	  write_json $(ECO1_DIR)/synth_hierarchy.json; \
+	  flatten; opt_clean; write_verilog -noattr $(ECO1_DIR)/synth.v"
+	$(PYTHON) eco/read_select_cone.py $(ECO1_DIR)/synth_hierarchy.json $(ECO1_DIR)/read_select.tcl
+
+# The ECO stage on release 1.0's final database, written as the fill stage
+# of the ECO's own flow folder, then its final report and merged GDS
+ECO1_START ?= $(ORFS_RESULTS)/6_final.odb
+
+.PHONY: eco1_stage
+eco1_stage:
+	rm -rf $(ECO1_DIR)/stage
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+	  ECO1_START_ODB=$(ECO1_START) ECO1_CONES=$(ECO1_DIR)/read_select.tcl ECO1_WORK=$(ECO1_DIR)/stage
+
+# Final report, merged GDS, then seal ring and fill as for release 1.0
+.PHONY: eco1 eco1_finish
+eco1_finish:
+	$(ECO1_ORFS) do-6_report
+	$(ECO1_ORFS) do-gds
+	mkdir -p $(ECO1_DIR)/gds
+	$(KIT_KLAYOUT) -r flow/gds_seal.py -rd input=$(ECO1_RESULTS)/6_1_merged.gds \
+	  -rd output=$(ECO1_DIR)/gds/sealed.gds -rd die="$(DIE_AREA)"
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+	  -rd output_file=$(ECO1_DIR)/gds/metal_fill.gds $(ECO1_DIR)/gds/sealed.gds
+	$(KIT_KLAYOUT) -r flow/gds_fill.py -rd input=$(ECO1_DIR)/gds/metal_fill.gds \
+	  -rd output=$(ECO1_RESULTS)/6_final.gds
+
+# The whole ECO from release 1.0's final database
+eco1:
+	$(MAKE) eco1_synth
+	$(MAKE) eco1_stage
+	$(MAKE) eco1_finish
+
+# ------------------------------------------------------------------------------
+# Checks of the ECO's build
+# ------------------------------------------------------------------------------
+
+ECO1_SIGNOFF = signoff run signoff/roscoff_eco1.toml
+
+.PHONY: eco1_check_layers eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck eco1_signoff_run eco1_ir_map
+eco1_check_layers:
+	CHECK_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash -no_init tests/check_layers.tcl
+
+# No flip-flop masked, and every SRAM address, data and enable pin observed
+# by a capture. The chains are those of release 1.0.
+eco1_scan_sim:
+	$(MAKE) scan_sim SCAN_ODB=$(ECO1_RESULTS)/6_final.odb SCAN_OUT=$(ECO1_DIR)/scan_final SCAN_SRAM=observe
+
+# The same check on a copy whose bypass no longer sees one SRAM pin must fail
+# on that pin.
+ECO1_CUT_PIN = u_core.u_acq0.u_macro/A_DIN[3]
+eco1_scan_cut:
+	if $(MAKE) scan_sim SCAN_ODB=$(ECO1_RESULTS)/6_final.odb SCAN_OUT=$(ECO1_DIR)/scan_cut SCAN_SRAM=observe \
+	     SCAN_CUT_PIN='$(ECO1_CUT_PIN)' > $(ECO1_DIR)/scan_cut.log 2>&1; then \
+	  echo "eco1_scan_cut FAIL: the scan simulation passed with $(ECO1_CUT_PIN) cut"; exit 1; \
+	fi
+	grep -F 'not observed' $(ECO1_DIR)/scan_cut.log
+	test "$$(grep -c 'not observed' $(ECO1_DIR)/scan_cut.log)" = 1
+	grep -qF '$(ECO1_CUT_PIN)' $(ECO1_DIR)/scan_cut.log
+	echo "eco1_scan_cut PASS: the scan simulation fails on $(ECO1_CUT_PIN) alone"
+
+eco1_clock_report:
+	$(MAKE) clock_report CLOCK_ODB=$(ECO1_RESULTS)/6_final.odb CLOCK_REPORT_DIR=$(ECO1_DIR)/clock_report
+
+eco1_xcheck:
+	XCHECK_DIR=$(ECO1_DIR)/xcheck RTL_FILES="$(ECO1_FILES)" tests/xcheck.sh
+
+eco1_signoff_run:
+	$(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/roscoff_eco1
+
+eco1_ir_map:
+	$(MAKE) ir_map IR_DIR=$(SIGNOFF_OUT)/roscoff_eco1/ir IR_MAP=$(ECO1_DIR)/ir_map
