@@ -12,6 +12,40 @@ foreach variable {SCAN_ODB SCAN_CHAINS SCAN_DIR} {
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 
+set observe [expr {[info exists ::env(SCAN_SRAM)] && $::env(SCAN_SRAM) eq "observe"}]
+
+# ------------------------------------------------------------------------------
+# Cut pin
+# ------------------------------------------------------------------------------
+
+# A bad input for the pin check: every load of the pin's net except the pin
+# itself moves to a tie-low net, so that nothing but the macro sees the pin.
+if {[info exists ::env(SCAN_CUT_PIN)] && $::env(SCAN_CUT_PIN) ne ""} {
+  if {![regexp {^(.+)/([^/]+)$} $::env(SCAN_CUT_PIN) - cut_inst_name cut_pin_name]} {
+    puts "SCAN FAIL: SCAN_CUT_PIN '$::env(SCAN_CUT_PIN)' is not INSTANCE/PIN"
+    exit 1
+  }
+  set cut_inst [$block findInst $cut_inst_name]
+  set cut_iterm [expr {$cut_inst eq "NULL" ? "NULL" : [$cut_inst findITerm $cut_pin_name]}]
+  if {$cut_iterm eq "NULL" || [$cut_iterm getNet] eq "NULL"} {
+    puts "SCAN FAIL: SCAN_CUT_PIN '$::env(SCAN_CUT_PIN)' is no connected pin in the database"
+    exit 1
+  }
+  set cut_net [$cut_iterm getNet]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_cut_tie]
+  set tie_net [odb::dbNet_create $block scan_cut_net]
+  [$tie findITerm L_LO] connect $tie_net
+  set moved 0
+  foreach iterm [$cut_net getITerms] {
+    if {$iterm ne $cut_iterm && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $tie_net
+      incr moved
+    }
+  }
+  puts "SCAN cut [$cut_net getName] at $::env(SCAN_CUT_PIN): $moved loads moved to a tie-low net"
+}
+
 # ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
@@ -162,6 +196,152 @@ foreach chain $chains {
   }
   puts $include "localparam bit \[LONGEST-1:0\] SRAM_FED_$chain = $longest'b$mask;"
 }
+
+if {!$observe} {
+  close $include
+  puts "scan netlist and probes written for chains of $lengths flip-flops, [array size sram_fed] of them fed by SRAM outputs"
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Read requests
+# ------------------------------------------------------------------------------
+
+# The pattern sets each wrapper's read_pending_q, so that every read register
+# loads its word in the capture.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort $macros]
+if {[llength $macros] != 7} {
+  puts "SCAN FAIL: [llength $macros] SRAM macros in the database, 7 expected"
+  incr errors
+}
+
+foreach chain $chains {
+  foreach name $flops($chain) {
+    if {[regexp {^(.+)\.read_pending_q\$} $name - wrapper]} {
+      lappend read_pending($wrapper) $name
+    }
+  }
+}
+foreach macro $macros {
+  set wrapper [regsub {\.[^.]+$} $macro ""]
+  if {![info exists read_pending($wrapper)] || [llength $read_pending($wrapper)] != 1} {
+    puts "SCAN FAIL: no single read_pending_q flip-flop of $wrapper on the chains"
+    incr errors
+  } else {
+    set request([lindex $read_pending($wrapper) 0]) 1
+  }
+}
+
+puts $include ""
+puts $include "// Read request flip-flops of the SRAM wrappers"
+foreach chain $chains {
+  set mask ""
+  for {set position [expr {$longest - 1}]} {$position >= 0} {incr position -1} {
+    set name [lindex $flops($chain) $position]
+    append mask [expr {$name ne "" && [info exists request($name)] ? 1 : 0}]
+  }
+  puts $include "localparam bit \[LONGEST-1:0\] READ_PENDING_$chain = $longest'b$mask;"
+}
+
+# ------------------------------------------------------------------------------
+# SRAM input pins
+# ------------------------------------------------------------------------------
+
+# Address, data and enable pins of both ports. A_DLY, the bit masks and the
+# clocks are left out. A pin that is unconnected, undriven or tied fails here
+# and is left out of the simulation.
+set pin_pattern {^A_(BIST_)?(MEN|WEN|REN|ADDR\[\d+\]|DIN\[\d+\])$|^A_BIST_EN$}
+set pins {}
+set listed 0
+set unusable 0
+foreach macro $macros {
+  set inst [$block findInst $macro]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp $pin_pattern $pin]} {
+      lappend names $pin
+    }
+  }
+  foreach pin [lsort -dictionary $names] {
+    incr listed
+    set net [[$inst findITerm $pin] getNet]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[[$iterm getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      puts "SCAN FAIL: $macro/$pin is not connected"
+      incr unusable
+    } elseif {[$net getSigType] in {POWER GROUND}} {
+      puts "SCAN FAIL: $macro/$pin is on supply net [$net getName]"
+      incr unusable
+    } elseif {$driver eq ""} {
+      puts "SCAN FAIL: $macro/$pin is on net [$net getName] without a driver"
+      incr unusable
+    } elseif {[string match sg13g2_tie* $driver]} {
+      puts "SCAN FAIL: $macro/$pin is tied by $driver"
+      incr unusable
+    } else {
+      lappend pins [list "$macro/$pin" [verilog_name [$net getName]]]
+    }
+  }
+}
+
+puts $include ""
+puts $include "// Address, data and enable pins of the SRAM macros, and their nets"
+puts $include "localparam int SRAM_PINS = [llength $pins];"
+puts $include ""
+puts $include "function automatic string sram_pin_name(input int pin);"
+puts $include "  case (pin)"
+set index 0
+foreach pin $pins {
+  puts $include "    $index: return \"[lindex $pin 0]\";"
+  incr index
+}
+puts $include "    default: return \"\";"
+puts $include "  endcase"
+puts $include "endfunction"
+puts $include ""
+
+# Forced to a constant, the inverse of the value that the net carries when
+# the force starts
+puts $include "task automatic invert_sram_pin(input int pin);"
+puts $include "  case (pin)"
+set index 0
+foreach pin $pins {
+  set net "dut.[lindex $pin 1]"
+  puts $include "    $index: if ($net === 1'b1) force $net = 1'b0; else force $net = 1'b1;"
+  incr index
+}
+puts $include "    default: ;"
+puts $include "  endcase"
+puts $include "endtask"
+puts $include ""
+puts $include "task automatic release_sram_pin(input int pin);"
+puts $include "  case (pin)"
+set index 0
+foreach pin $pins {
+  puts $include "    $index: release dut.[lindex $pin 1];"
+  incr index
+}
+puts $include "    default: ;"
+puts $include "  endcase"
+puts $include "endtask"
 close $include
 
+if {$errors > 0} {
+  exit 1
+}
+puts "SCAN SRAM input pins listed $listed on [llength $macros] macros, $unusable of them tied or unconnected, [array size request] read requests set"
 puts "scan netlist and probes written for chains of $lengths flip-flops, [array size sram_fed] of them fed by SRAM outputs"

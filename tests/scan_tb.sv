@@ -64,6 +64,9 @@ module scan_tb;
   endfunction
 
   function automatic bit sram_fed(input int chain, input int position);
+`ifdef SCAN_OBSERVE
+    return 1'b0;
+`endif
     case (chain)
       0:       return SRAM_FED_0[position];
       1:       return SRAM_FED_1[position];
@@ -71,6 +74,17 @@ module scan_tb;
       default: return SRAM_FED_3[position];
     endcase
   endfunction
+
+`ifdef SCAN_OBSERVE
+  function automatic bit read_pending(input int chain, input int position);
+    case (chain)
+      0:       return READ_PENDING_0[position];
+      1:       return READ_PENDING_1[position];
+      2:       return READ_PENDING_2[position];
+      default: return READ_PENDING_3[position];
+    endcase
+  endfunction
+`endif
 
   function automatic logic flop_q(input int chain, input int position);
     case (chain)
@@ -88,17 +102,21 @@ module scan_tb;
   always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
 
   // Chip select and serial clock toggle off the clk grid for the whole run.
-  // In test mode neither may reset or clock anything.
+  // In test mode neither may reset or clock anything. The pin check holds
+  // them from the start, so that all of its captures see the same inputs.
+  bit spi_toggling = 1'b1;
+
   initial begin
     #7.0;
-    forever begin
+    while (spi_toggling) begin
       #68.5 spi_cs_n = ~spi_cs_n;
     end
   end
 
   initial begin
     #13.0;
-    forever #50.0 spi_sclk = ~spi_sclk;
+    while (spi_toggling)
+      #50.0 spi_sclk = ~spi_sclk;
   end
 
   // ===========================================================================
@@ -155,12 +173,101 @@ module scan_tb;
     return {crc[30:0], 1'b0} ^ ((crc[31] ^ (value === 1'b1)) ? 32'h04C1_1DB7 : 32'h0);
   endfunction
 
-  initial begin
+`ifdef SCAN_OBSERVE
+  int        first_pin = -1;
+  int        last_pin  = -1;
+  bit        reference [4][LONGEST];
+  bit        captured  [4][LONGEST];
+
+  // Load the pattern of the main run, the inputs always from the same state
+  task automatic load_pattern();
+    state = 32'h6A09_E667;
+    for (int t = SHIFTS - LONGEST; t < SHIFTS; t++) begin
+      drive(t);
+      @(negedge clk);
+    end
+  endtask
+
+  // One capture edge, with an SRAM input pin inverted through it unless the
+  // pin is -1. The force starts shortly before the edge, once the net has
+  // settled with scan_en low.
+  task automatic capture_pattern(input int pin);
+    scan_en = 1'b0;
+    #(CLK_PERIOD_NS / 2.0 - 2.0);
+    if (pin >= 0)
+      invert_sram_pin(pin);
+    @(posedge clk);
+    #1.0;
+    if (pin >= 0)
+      release_sram_pin(pin);
+    @(negedge clk);
+    scan_en = 1'b1;
+    for (int chain = 0; chain < 4; chain++)
+      for (int j = 0; j < length(chain); j++)
+        captured[chain][j] = flop_q(chain, j) === 1'b1;
+  endtask
+
+  function automatic int captured_differences();
+    int count = 0;
+    for (int chain = 0; chain < 4; chain++)
+      for (int j = 0; j < length(chain); j++)
+        count += int'(captured[chain][j] != reference[chain][j]);
+    return count;
+  endfunction
+
+  // Each pin in turn: load and capture once as it is and once with the pin
+  // inverted, and compare every flip-flop. Every pin gets its own reference,
+  // because an inverted enable can start a macro access that changes the
+  // macro outputs for the captures after it.
+  task automatic check_sram_pins();
+    int observed = 0;
+    for (int pin = first_pin; pin <= last_pin; pin++) begin
+      load_pattern();
+      capture_pattern(-1);
+      for (int chain = 0; chain < 4; chain++)
+        for (int j = 0; j < LONGEST; j++)
+          reference[chain][j] = captured[chain][j];
+      load_pattern();
+      capture_pattern(pin);
+      if (captured_differences() > 0) begin
+        observed++;
+      end else begin
+        errors++;
+        $display("SCAN SRAM pin %s not observed", sram_pin_name(pin));
+      end
+    end
+    $display("SCAN SRAM pins %0d to %0d observed %0d of %0d", first_pin, last_pin, observed, last_pin - first_pin + 1);
+  endtask
+`endif
+
+  initial begin : scan_run
     for (int chain = 0; chain < 4; chain++)
       for (int index = 0; index < TOTAL; index++) begin
         state = xorshift(state);
         stream[chain][index] = state[0];
       end
+`ifdef SCAN_OBSERVE
+    // After SHIFTS edges flip-flop j holds bit SHIFTS - 1 - j
+    for (int chain = 0; chain < 4; chain++)
+      for (int j = 0; j < length(chain); j++)
+        if (read_pending(chain, j))
+          stream[chain][SHIFTS - 1 - j] = 1'b1;
+
+    // Pin check of one slice instead of the main run
+    if ($value$plusargs("first_pin=%d", first_pin) && $value$plusargs("last_pin=%d", last_pin)) begin
+      spi_toggling = 1'b0;
+      if (first_pin < 0 || last_pin >= SRAM_PINS || first_pin > last_pin)
+        fail($sformatf("pins %0d to %0d out of range, %0d pins", first_pin, last_pin, SRAM_PINS));
+      else
+        check_sram_pins();
+      if (errors == 0)
+        $display("SCAN PASS");
+      else
+        $display("SCAN FAIL: %0d errors", errors);
+      $finish;
+      disable scan_run;
+    end
+`endif
     $display("SCAN chains of %0d, %0d, %0d and %0d flip-flops, %0d shifts each way at %0.0f ns",
              LENGTH_0, LENGTH_1, LENGTH_2, LENGTH_3, SHIFTS, CLK_PERIOD_NS);
 
@@ -227,6 +334,9 @@ module scan_tb;
         fail($sformatf("chain %0d: capture changed no bit", chain));
     end
     $display("SCAN %0d flip-flop probes compared", probe_checks);
+`ifdef SCAN_OBSERVE
+    $display("SCAN masked flip-flops %0d", unjudged[0] + unjudged[1] + unjudged[2] + unjudged[3]);
+`endif
     if (errors == 0)
       $display("SCAN PASS");
     else
@@ -235,7 +345,15 @@ module scan_tb;
   end
 
   initial begin
-    #(CLK_PERIOD_NS * (TOTAL + 20));
+    int cycles;
+    int first;
+    int last;
+    cycles = TOTAL + 20;
+`ifdef SCAN_OBSERVE
+    if ($value$plusargs("first_pin=%d", first) && $value$plusargs("last_pin=%d", last))
+      cycles = 2 * (last - first + 2) * (LONGEST + 2) + 20;
+`endif
+    #(CLK_PERIOD_NS * cycles);
     $display("SCAN FAIL: watchdog at %0.1f ns", $realtime);
     $finish;
   end
