@@ -350,8 +350,31 @@ foreach net $touched_nets {
   }
 }
 utl::info FLW 81 "[llength $touched_nets] nets to route"
+
+# Antennas of the rerouted nets get diodes and are routed again, as the
+# release's own flow does after routing, with every other cell locked.
+proc eco_antennas {tag} {
+  set block [ord::get_db_block]
+  for {set iteration 1} {$iteration <= 5 && [check_antennas]} {incr iteration} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_route -output_drc [file join $::eco_dir route_drc_${tag}_antenna$iteration.rpt] -verbose 1
+  }
+  check_antennas -report_file [file join $::eco_dir antennas_$tag.log]
+}
+
 global_route -end_incremental -congestion_report_file [file join $::eco_dir congestion.rpt]
 detailed_route -output_drc [file join $::eco_dir route_drc.rpt] -verbose 1
+eco_antennas routed
 if {![design_is_routed]} {
   utl::error FLW 82 "nets left unrouted after the ECO's routing"
 }
@@ -438,6 +461,7 @@ set ::eco_rounds       3
 proc eco_route {round} {
   global_route -end_incremental
   detailed_route -output_drc [file join $::eco_dir route_drc_$round.rpt] -verbose 1
+  eco_antennas round$round
   if {![design_is_routed]} {
     utl::error FLW 84 "nets left unrouted after ECO round $round"
   }

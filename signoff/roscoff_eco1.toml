@@ -21,8 +21,6 @@ gds   = "build/eco1/orfs/results/ihp-sg13g2/roscoff_chip/base/6_final.gds"
 [frozen]
 start  = "build/orfs/results/ihp-sg13g2/roscoff_chip/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "the filler cells are removed and placed again around the new cells"
 
 # ------------------------------------------------------------------------------
 # Corners (the pad ring's Liberty beside the kit's cells)
