@@ -155,7 +155,7 @@ xcheck:
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
 ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
-                     eco1_signoff_run eco1_ir_map views views_check
+                     eco1_signoff_run eco1_ir_map eco1_image views views_check
 
 .PHONY: signoff signoff_release signoff_eco1 signoff_run scan_sim_final ir_map check_layers
 signoff: gds
@@ -167,12 +167,14 @@ signoff: gds
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
 
 signoff_release:
+	@mkdir -p $(SIGNOFF_OUT)
 	@for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
 	  echo "$$result roscoff $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary_roscoff.txt; \
 	done
 
 signoff_eco1:
+	@mkdir -p $(SIGNOFF_OUT)
 	@for step in $(ECO1_SIGNOFF_STEPS); do \
 	  if $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
 	  echo "$$result roscoff_eco1 $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary_eco1.txt; \
@@ -396,3 +398,9 @@ eco1_signoff_run:
 
 eco1_ir_map:
 	$(MAKE) ir_map IR_DIR=$(SIGNOFF_OUT)/roscoff_eco1/ir IR_MAP=$(ECO1_DIR)/ir_map
+
+# Picture of the ECO's cells on the final layout
+.PHONY: eco1_image
+eco1_image:
+	IMAGE_ODB=$(ECO1_RESULTS)/6_final.odb IMAGE_FILE=$(ECO1_DIR)/eco1.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init -gui eco/eco1_image.tcl
