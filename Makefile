@@ -154,7 +154,7 @@ xcheck:
 # lists them.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
-ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
+ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_overflow eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
                      eco1_signoff_run eco1_ir_map eco1_image views views_check
 
 .PHONY: signoff signoff_release signoff_eco1 signoff_run scan_sim_final ir_map check_layers
@@ -365,9 +365,14 @@ eco1:
 
 ECO1_SIGNOFF = signoff run signoff/roscoff_eco1.toml
 
-.PHONY: eco1_check_layers eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck eco1_signoff_run eco1_ir_map
+.PHONY: eco1_check_layers eco1_overflow eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck eco1_signoff_run eco1_ir_map
 eco1_check_layers:
 	CHECK_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash -no_init tests/check_layers.tcl
+
+# Global-route overflow of the final placement, which the ECO's incremental
+# routing does not report
+eco1_overflow:
+	OVERFLOW_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash -no_init eco/eco1_overflow.tcl
 
 # No flip-flop masked, and every SRAM address, data and enable pin observed
 # by a capture. The chains are those of release 1.0.
@@ -382,9 +387,9 @@ eco1_scan_cut:
 	     SCAN_CUT_PIN='$(ECO1_CUT_PIN)' > $(ECO1_DIR)/scan_cut.log 2>&1; then \
 	  echo "eco1_scan_cut FAIL: the scan simulation passed with $(ECO1_CUT_PIN) cut"; exit 1; \
 	fi
-	grep -F 'not observed' $(ECO1_DIR)/scan_cut.log
-	test "$$(grep -c 'not observed' $(ECO1_DIR)/scan_cut.log)" = 1
-	grep -qF '$(ECO1_CUT_PIN)' $(ECO1_DIR)/scan_cut.log
+	grep '^SCAN SRAM pin .* not observed' $(ECO1_DIR)/scan_cut.log
+	test "$$(grep -c '^SCAN SRAM pin .* not observed' $(ECO1_DIR)/scan_cut.log)" = 1
+	grep -qF 'SCAN SRAM pin $(ECO1_CUT_PIN) not observed' $(ECO1_DIR)/scan_cut.log
 	echo "eco1_scan_cut PASS: the scan simulation fails on $(ECO1_CUT_PIN) alone"
 
 eco1_clock_report:
