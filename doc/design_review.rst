@@ -536,3 +536,94 @@ none of them again.
      - A buffer beside each input pad whose core-side slew is over 90% of
        its limit.
      - ``signoff`` electrical in ``signoff-5`` (no pin over its limit)
+
+8 Review of ECO 1
+=================
+
+The plan of ECO 1 (``doc/eco1.rst``) and its draft RTL patch were reviewed by
+a reader who had no part in them, with only the requirements, sections 8 to
+10 of the specification, the two SRAM wrappers and the macros' pin order.
+The findings are listed below. The covering run is ``signoff-6``
+(``runs/signoff-6.rst``), whose ``roscoff_eco1`` half signs off release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``A_MEN`` and ``A_BIST_MEN`` are held at 0 in test mode, so a
+       capture sees the same bypass bit whatever the wrapper's enable
+       requests are loaded with. The requests and the ``test_mode`` gate
+       are not observed; a stuck-at-0 on those pin nets shows only when
+       the net is forced.
+     - moderate
+     - None in ECO 1. Taking the requests in front of the gate would need
+       nets that the release's database gives no name to, outside the
+       read-select cells. The pin nets are observed, and the requests are
+       covered by the bench and the memory BIST. Stated in the
+       specification, section 10.2.
+     - ``+test=bist``, ``+test=framebuf``; listed as open in the README
+   * - E2
+     - A wrapper loaded with ``read_pending_q`` at 0 holds its read
+       register in a capture, so all its pins go unobserved in that
+       pattern, and the plan did not say so.
+     - moderate
+     - The condition is stated in the specification (section 10.2) and
+       the integration notes (section 6.1), and the observation run loads
+       every ``read_pending_q`` with 1.
+     - ``make eco1_scan_sim`` in ``signoff-6``
+   * - E3
+     - The specification still said that the flip-flops behind the SRAMs
+       are not observation points, and had no test-mode read data.
+     - moderate
+     - Sections 8.1 and 10.2 of the specification and section 6 of
+       ``doc/interface.rst`` give the test-mode read data table and the
+       observed pin count (697).
+     - documents of release 1.1
+   * - E4
+     - With ``test_mode`` held at 0 for the comparison with the release
+       RTL, nothing proves the test-mode read data: taps of two pins
+       swapped by hand would still pass every listed check.
+     - moderate
+     - ``equiv`` holds only ``scan_en`` and the chain inputs of the
+       scan-out multiplexers, so the bypass is compared with the
+       synthesis of the patched RTL with ``test_mode`` free.
+     - ``signoff`` equiv in ``signoff-6``
+   * - E5
+     - The plan's ``frozen`` row named nothing to keep and no exception,
+       so the check would either fail on the replaced buffers or prove
+       nothing.
+     - moderate
+     - ``[frozen]`` keeps ports, pins, pin order, outline, clock tree and
+       placement, with the replaced ``A_DOUT`` buffers and the fillers as
+       exceptions and their reason.
+     - ``signoff`` frozen in ``signoff-6``
+   * - E6
+     - Forcing the macro's own port in simulation never reaches the
+       bypass, and cutting only the macro pin would not fail the check.
+     - moderate
+     - The observation run inverts the net that the driver, the pin and
+       the bypass share, and the failing run moves the bypass input off
+       that net to a tie cell.
+     - ``make eco1_scan_cut`` in ``signoff-6``
+   * - E7
+     - The plan's timing section left out the gate input added to each
+       of the 697 macro input nets and the 54 ``A_DOUT`` pins that had no
+       buffer, where the select is an added stage.
+     - minor
+     - Stated in ``doc/eco1.rst`` section 2.2; every mode is timed by the
+       sign-off run.
+     - ``signoff`` slack in ``signoff-6``
+   * - E8
+     - The bypass gates toggle with every address and data change while
+       ``test_mode`` is low, which adds power next to the ACQ0 and ACQ1
+       hot spot.
+     - minor
+     - Stated in ``doc/eco1.rst``; measured by ``power`` and ``ir`` on
+       the ECO netlist.
+     - ``signoff`` power and ir in ``signoff-6``

@@ -18,13 +18,18 @@ pads and seven SRAMs. Its ports and registers are specified in
 ``interface.rst`` and its function in ``specification.rst``. Section numbers
 of the form "specification 9.2" refer to those files.
 
-Measured figures come from run ``signoff-5``, a ``make signoff`` of commit
-781e413 on a clean clone, which is release 1.0. A row that still names run
-``signoff-3`` (commit 480add6, ``runs/signoff-3.rst``) holds a figure that
-``signoff-5`` did not measure again. Run ``signoff-5`` ended in
-SIGNOFF OPEN, with only the ``routing:top_layer`` ``tool:`` item open (section 9). Measured figures stand in tables with a run
-column, so that a later run can replace them row by row. Figures that rest
-on the SRAMs' Liberty models are marked as estimates.
+The hand-off is release 1.1, release 1.0 with ECO 1 (``eco1.rst``), which
+adds 1,019 cells at the SRAMs' pin edges and changes only the test-mode
+read data. Rows that name run ``signoff-6`` (commit b84ffaf,
+``runs/signoff-6.rst``) were measured on release 1.1. Rows that name run
+``signoff-5`` (commit 781e413) were measured on release 1.0 and not again
+on 1.1; ``signoff-6`` rebuilt release 1.0 with the same database. A row
+that still names run ``signoff-3`` (commit 480add6, ``runs/signoff-3.rst``)
+holds a figure that later runs did not measure again. Both releases ended
+in SIGNOFF OPEN, with only the ``routing:top_layer`` ``tool:`` item open
+(section 9). Measured figures stand in tables with a run column, so that a
+later run can replace them row by row. Figures that rest on the SRAMs'
+Liberty models are marked as estimates.
 
 The main figures of the chip are listed below.
 
@@ -345,25 +350,32 @@ every clock gate, and ``scan_en`` low captures. With ``test_mode`` high the
 SPI flip-flops run on ``clk`` through the clock multiplexer, the reset
 synchronizers follow the ``rst_n`` pad, and the soft-reset, re-lock, BIST and
 ``spi_cs_n`` reset terms are gated off. The four chains are listed below with
-the result of the scan simulation of the final netlist (1,450 shifts each
-way, capture from three random start states).
+the result of the scan simulation of the final netlist of release 1.1 (1,450
+shifts each way, capture from three random start states and one four-state
+run).
 
-=====  ============  ============  ==========  ===================  =============  =========
-Chain  Scan input    Scan output   Flip-flops  Fed by SRAM outputs  Captured X, Z  Run
-=====  ============  ============  ==========  ===================  =============  =========
-0      ``adc_i[0]``  ``dac_i[0]``  1,430       54                   0              signoff-5
-1      ``adc_i[1]``  ``dac_i[1]``  1,429       46                   0              signoff-5
-2      ``adc_i[2]``  ``dac_i[2]``  1,429       28                   0              signoff-5
-3      ``adc_i[3]``  ``dac_i[3]``  1,429       128                  0              signoff-5
-=====  ============  ============  ==========  ===================  =============  =========
+=====  ============  ============  ==========  ===========  =============  =========
+Chain  Scan input    Scan output   Flip-flops  Masked       Captured X, Z  Run
+=====  ============  ============  ==========  ===========  =============  =========
+0      ``adc_i[0]``  ``dac_i[0]``  1,430       0            0              signoff-6
+1      ``adc_i[1]``  ``dac_i[1]``  1,429       0            0              signoff-6
+2      ``adc_i[2]``  ``dac_i[2]``  1,429       0            0              signoff-6
+3      ``adc_i[3]``  ``dac_i[3]``  1,429       0            0              signoff-6
+=====  ============  ============  ==========  ===========  =============  =========
 
 The flow writes the order of every chain, from scan input to scan output, to
-``scan_chains.txt`` beside the final database. The SRAMs are not on the
-chains, and their wrappers hold both macro enables low while ``test_mode`` is
-high, so the macros keep their power-up contents. The 256 flip-flops that an
-SRAM output reaches through logic (run ``signoff-5``) therefore capture
-unknown values and must be masked at unload. ``tests/scan_netlist.tcl`` finds them in the netlist,
-and the scan simulation leaves them unjudged.
+``scan_chains.txt`` beside the final database; ECO 1 left the chains as they
+were. The SRAMs are not on the chains, and their wrappers hold both macro
+enables low while ``test_mode`` is high, so the macros keep their contents.
+The read registers of the wrappers capture the test-mode read data of
+``doc/interface.rst`` section 8, a bypass of each macro's address, data and
+enable pins, so no flip-flop needs a mask at unload. A pattern that is meant
+to observe a wrapper's pins must load its ``read_pending_q`` flip-flop with
+1, because the read register holds otherwise. The scan simulation inverted
+each of the 697 pins through a capture with every ``read_pending_q`` at 1 and
+saw a captured flip-flop change every time (run signoff-6). In release 1.0 the
+256 read-register bits captured the macros' unknown contents and had to be
+masked.
 
 6.2 Tester timing
 -----------------
@@ -447,13 +459,14 @@ SDC              constraints, one file per mode (``func``, ``shift``, ``bist``)
 9 Open items and what was not checked
 =====================================
 
-Run ``signoff-5`` ended in SIGNOFF OPEN, with only the ``routing:top_layer`` ``tool:`` item open. The one item that it left open is
-listed below, as its sign-off log gives it.
+Run ``signoff-6`` ended in SIGNOFF OPEN for both releases, with only the
+``routing:top_layer`` ``tool:`` item open. The one item that it left open
+is listed below, as its sign-off log gives it.
 
 ===============================================  =======================================================  =========
 Item                                             Figure                                                   Run
 ===============================================  =======================================================  =========
-Routing above Metal5 (``tool:`` row)             53 signal pins on the bond pads                          signoff-5
+Routing above Metal5 (``tool:`` row)             53 signal pins on the bond pads                          signoff-6
 ===============================================  =======================================================  =========
 
 The sign-off check counts the bond-pad port pins on TopMetal2 as nets above
@@ -494,13 +507,17 @@ The following were not analysed, or rest on models:
   sign-off. They rest on assertions that the capture and load enables are
   high only on sample-phase edges, and on the testbench's check of the DAC
   timing.
-- The final netlist was proved equal to the RTL with ``scan_en`` and
-  ``test_mode`` at 0 only, and 112 of its 18,328 compare points rest on
-  20,000 random cycles (run ``signoff-5``).
+- The final netlist of release 1.1 was proved equal to the release 1.0 RTL
+  with ``scan_en`` and ``test_mode`` at 0 only, and 112 of its 18,328
+  compare points rest on 20,000 random cycles. With ``test_mode`` free it
+  was proved equal to the synthesis of the patched RTL (run ``signoff-6``).
+- In test mode ``A_MEN`` and ``A_BIST_MEN`` are 0, so a capture observes
+  their pin nets but not the enable requests in front of the ``test_mode``
+  gate. The bench and the memory BIST cover those requests.
 - The release of the ``spi_sclk`` domain by ``rst_n`` is listed as a crossing
   with its reason and was not verified.
 - No test patterns were generated and no fault coverage was measured. The
   scan simulation covers shift and capture.
-- The hand-off views are built by ``make views`` and read back by
-  ``make views_check`` in every ``make signoff``; both passed in run
-  ``signoff-5``. The Liberty views are written for mode ``func`` only.
+- The hand-off views are those of release 1.1, built by ``make views`` and
+  read back by ``make views_check`` in every ``make signoff``; both passed
+  in run ``signoff-6``. The Liberty views are written for mode ``func`` only.

@@ -428,3 +428,23 @@ and 10 ns after the rising edge of ``clk`` at its pin, and strobes the outputs
 in the last 40 ns of the 50 ns cycle (at least 10 ns after the edge). The
 5 ns hold window covers the clock insertion delay of the chip (below 3.5 ns),
 so the inputs need no hold delay cells in front of the scan flip-flops.
+
+The SRAMs keep their contents in test mode, because the wrappers hold both
+macro enables low. A capture loads each wrapper's read register (``dout``)
+with the test-mode read data below, if the wrapper's ``read_pending_q``
+flip-flop was shifted in as 1; otherwise the register holds. W is 32 for
+``u_acq0``, ``u_acq1``, ``u_rxfb0``, ``u_rxfb1``, ``u_txfb0`` and ``u_txfb1``
+and 64 for ``u_tb``, and the pins are those of the wrapper's macro.
+
+===========  =========================================================================
+Bit          Test-mode read data
+===========  =========================================================================
+W/2 - 1      ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_MEN``, ``A_WEN``,
+             ``A_REN`` and ``A_ADDR``
+W/2          ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_BIST_EN``,
+             ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR``
+Each other   ``A_DIN[k] ^ A_BIST_DIN[k]``
+===========  =========================================================================
+
+``A_MEN`` and ``A_BIST_MEN`` are 0 in test mode. With ``test_mode`` at 0 the
+read register takes the macro output as in functional use.

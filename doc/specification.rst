@@ -635,6 +635,26 @@ because BIST holds the datapath in reset the whole time. An assertion in each
 wrapper checks the rule on the enables as the macro sees them. The wrappers
 run on the system reset.
 
+While ``test_mode`` is high the read register takes a bypass word of the
+macro's own input pins in place of ``A_DOUT`` (release 1.1). Each address,
+data and enable pin reaches exactly one bit of the word, by an exclusive OR,
+as listed below for a macro of W data bits. Bits W/2 - 1 and W/2 are the
+data bits on either side of the macro's address and enable pins (15 and 16
+of the 1024x32 macros, 31 and 32 of the 256x64 macro). ``A_DLY`` and the bit
+masks are tied and are not part of the word.
+
+===========  =========================================================================
+Bit          Test-mode read data
+===========  =========================================================================
+W/2 - 1      ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_MEN``, ``A_WEN``,
+             ``A_REN`` and ``A_ADDR``
+W/2          ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_BIST_EN``,
+             ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR``
+Each other   ``A_DIN[k] ^ A_BIST_DIN[k]``
+===========  =========================================================================
+
+While ``test_mode`` is low the read register takes ``A_DOUT`` as before.
+
 8.2 Memory BIST
 ---------------
 
@@ -771,9 +791,15 @@ chains shift at 20 MHz.
 
 While ``test_mode`` is high the SRAM wrappers hold both macro enables low, so
 shifted patterns never write a macro or access one next to an ``A_BIST_EN``
-change. The flip-flops that an SRAM output reaches capture the macro's
-undefined contents and are not used as observation points. The memories are
-tested by the BIST instead.
+change. The read registers capture the bypass word of section 8.1 instead of
+the macro's undefined contents, so no flip-flop is masked at unload, and each
+of the 697 address, data and enable pins of the seven macros (91 on each
+1024x32 macro, 151 on the 256x64 macro) is observed in a capture through one
+read-register bit. A wrapper's read register loads only if its
+``read_pending_q`` flip-flop is shifted in as 1, since that flip-flop's D
+input is 0 in test mode. ``A_MEN`` and ``A_BIST_MEN`` are 0 throughout test
+mode, so the enable requests in front of the ``test_mode`` gate are not
+observed. The arrays and those requests are tested by the BIST.
 
 10.3 BIST
 ---------
