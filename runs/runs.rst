@@ -14,7 +14,8 @@ record of each run that decided something is in this folder
 (``synth-sizing.rst``, ``placement-timing.rst``, ``bench-mutants.rst``,
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
 ``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
-``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``, ``eco1-trials.rst``,
+``signoff-6.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -39,6 +40,11 @@ signoff-3   480add6   sign-off     -0.506    -12.95    +0.044     0         4005
 fp2         (3)       detailed     +0.150    0.000     +0.066     0         0      742,390
 signoff-4   0f5e6b1   sign-off     -0.088    -0.088    -0.018     0         0      742,327
 signoff-5   781e413   sign-off     +0.164    0.000     +0.046     0         0      742,549
+eco1-t2     (4)       ECO stage    -1.572    --        +0.021     --        --     --
+eco1-t3     (4)       ECO stage    -0.134    --        +0.044     --        --     --
+eco1-t5     (4)       sign-off     +0.165    0.000     +0.062     --        --     753,550
+eco1-t6     29f5718   ECO stage    +0.157    0.000     +0.048     0         --     --
+signoff-6   b84ffaf   sign-off     +0.165    0.000     +0.062     0         0      753,600
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -72,3 +78,14 @@ with only the ``routing:top_layer`` tool row; it wrote ``runs/signoff.csv``,
 its DRC column is the sign-off drc count, its setup figure is at the fast
 corner (+0.176 ns at the slow corner), its layout is ``signoff-5.png`` and
 its IR maps ``ir-signoff-5.png`` and ``ir-signoff-5-hotspot.png``.
+(4) The ECO trials (``eco1-trials.rst``) ran the ECO 1 stage of the working
+tree between commits 3914bdf and 29f5718 on the database of ``signoff-5``;
+their slacks are the stage's extraction in ``func`` at the worse corner, and
+``eco1-t5`` is a ``signoff --only`` run of the quick checks on trial 5's
+final database. The overflow of ``eco1-t6`` is from ``eco/eco1_overflow.tcl``
+on its routed database. Run ``signoff-6``
+(``signoff-6.rst``) is release 1.1, the ``roscoff_eco1`` half of ``make
+signoff``; its release 1.0 half gave the figures of ``signoff-5`` again. Its
+overflow is from ``make eco1_overflow`` on its final placement, its DRC
+column the sign-off drc count, its layout ``signoff-6.png`` and its IR maps
+``ir-signoff-6.png`` and ``ir-signoff-6-hotspot.png``.
