@@ -38,7 +38,7 @@ Item                                 Value                                      
 ===================================  ===========================================  =========
 Die, seal ring included              2,312.64 x 2,760 um (6.383 mm2)              signoff-5
 Core                                 1,552.80 x 2,003.40 um                       signoff-5
-Logic cells, buffers and ties aside  32,349                                       signoff-5
+Logic cells, buffers and ties aside  33,392                                       signoff-6
 Flip-flops                           5,717                                        signoff-5
 SRAMs                                7, 0.934 mm2                                 signoff-5
 Pads                                 73 (53 signal, 12 core supply, 8 IO supply)  signoff-5
@@ -104,13 +104,13 @@ are listed below.
 Figure                                          Value                       Run
 ==============================================  ==========================  =========
 Window of the workload run                      298,440 to 449,360 ns       signoff-5
-Total power (estimate)                          64.5 mW                     signoff-5
-Clock network                                   18.6 mW                     signoff-5
-Sequential cells                                26.3 mW                     signoff-5
-Combinational cells                             7.1 mW                      signoff-5
+Total power (estimate)                          64.5 mW                     signoff-6
+Clock network                                   18.7 mW                     signoff-6
+Sequential cells                                26.3 mW                     signoff-6
+Combinational cells                             7.2 mW                      signoff-6
 SRAMs (estimate)                                4.8 mW, of which TB 4.5 mW  signoff-5
-Pad cells                                       7.5 mW                      signoff-5
-Leakage                                         0.01 mW                     signoff-5
+Pad cells                                       7.5 mW                      signoff-6
+Leakage                                         0.01 mW                     signoff-6
 Load of the IR analysis, pads aside (estimate)  56.9 mW, 47.4 mA at 1.20 V  signoff-5
 ==============================================  ==========================  =========
 
@@ -125,17 +125,18 @@ itself. The results are listed below.
 ====  ===============  =========  =========================================================  =========
 Rail  Worst drop       Mean drop  Worst instance                                             Run
 ====  ===============  =========  =========================================================  =========
-VDD   4.09 mV (0.34%)  2.51 mV    ``hold6598``                                               signoff-5
-VSS   3.95 mV (0.33%)  2.19 mV    ``clkbuf_5_28__f_u_core.u_correlator_bank.common_clk``     signoff-5
+VDD   4.16 mV (0.35%)  2.52 mV    ``hold6598``                                               signoff-6
+VSS   3.96 mV (0.33%)  2.19 mV    ``clkbuf_5_28__f_u_core.u_correlator_bank.common_clk``     signoff-6
 ====  ===============  =========  =========================================================  =========
 
 Both drops are estimates, because the SRAMs' currents come from their Liberty
 models. The worst instance of each rail shares its voltage with the cells
 beside it (VDD near (1294, 1652) um, VSS near (942, 1633) um). At 1.25 times
-the virus power the drops scale to 5.11 mV (0.43%) and 4.94 mV (0.41%),
+the virus power the drops scale to 5.20 mV (0.43%) and 4.95 mV (0.41%),
 against 24 mV. The grid of the run has the Metal4 straps over the correlator
-and ACS hot spots. The maps are ``runs/ir-signoff-5.png`` and, on a scale up
-to 5.3 mV, ``runs/ir-signoff-5-hotspot.png``.
+and ACS hot spots. The maps are ``runs/ir-signoff-6.png`` and, on a scale up
+to 5.3 mV, ``runs/ir-signoff-6-hotspot.png`` (release 1.0:
+``runs/ir-signoff-5.png`` and ``runs/ir-signoff-5-hotspot.png``).
 
 4 Board timing
 ==============
