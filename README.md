@@ -32,10 +32,14 @@ unchanged, and `make signoff` still builds its database and checks it with
 `signoff/roscoff.toml`.
 
 The latest `make signoff` is run `signoff-6` (commit b84ffaf,
-`runs/signoff-6.rst`). Its release 1.0 branch rebuilt, from a clean clone of
-commit 4e496a3, a final database byte-identical to run `signoff-5`'s; the
-checkout was then moved to commit b84ffaf, which changes none of the
-release's inputs, and `make signoff` ran both branches. Verdicts:
+`runs/signoff-6.rst`). In a clean clone of commit 4e496a3, `make gds` first
+rebuilt release 1.0, with a final database and netlist byte-identical to
+those of run `signoff-5`. The checkout was then moved to commit b84ffaf,
+which changes none of the release's RTL, constraints or flow scripts, so the
+flow's stages stood, and `make signoff` ran both branches. The commits after
+b84ffaf change documents, run records, the count of `eco1_scan_cut` and the
+new `make eco1_overflow` step, both of which were run on that build by hand.
+Verdicts:
 
 | Configuration | Verdict | Open |
 |---|---|---|
@@ -46,8 +50,8 @@ Every other sign-off check passed in both. Of the project checks in
 `build/signoff/summary.txt`, all passed but `eco1_scan_cut`: the scan
 simulation did fail on the cut pin alone, as it must, but the step's own
 count matched the summary line as well as the pin's line. The count was
-fixed in commit 604c4a3 and the step, run again on the same build, passed;
-no other file of the run changed. So the run did not reach a clean
+fixed in commit 604c4a3, and the step, run again on the same build, passed.
+So the run did not reach a clean
 `summary.txt` at one commit, and that stands open until the next `make
 signoff`. Only SIGNOFF PASS is signed off, so the `routing:top_layer`
 item, a fault of the command that stands as a `tool:` row of
