@@ -52,8 +52,8 @@ simulation did fail on the cut pin alone, as it must, but the step's own
 count matched the summary line as well as the pin's line. The count was
 fixed in commit 604c4a3, and the step, run again on the same build, passed.
 So the run did not reach a clean
-`summary.txt` at one commit, and that stands open until the next `make
-signoff`. Only SIGNOFF PASS is signed off, so the `routing:top_layer`
+`summary.txt` at one commit, and that stands open as the row
+`eco1_clean_signoff` of `signoff/pending` until the next `make signoff`. Only SIGNOFF PASS is signed off, so the `routing:top_layer`
 item, a fault of the command that stands as a `tool:` row of
 `signoff/pending` for both configurations, keeps the chip short of it.
 
