@@ -104,8 +104,9 @@ test:
 	$(MAKE) -j2 test_function test_layout
 
 # Testbench on the RTL, with coverage and mutants; the ECO's patch must
-# still apply to the RTL
-test_function: model_selftest eco1_source
+# still apply to the RTL and give the test-mode read data of the table, and
+# the read-data test must fail on a copy with two taps swapped
+test_function: model_selftest eco1_source eco1_read_test eco1_read_test_bad
 	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 model_selftest:
@@ -310,6 +311,31 @@ eco1_source:
 	mkdir -p $(ECO1_SOURCE)
 	cp -r rtl $(ECO1_SOURCE)/
 	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < eco/read_select.patch
+
+# Test-mode read data of the seven wrappers against the specification's table
+.PHONY: eco1_read_test eco1_read_test_bad
+eco1_read_test: eco1_source
+	READ_TEST_DIR=$(ECO1_DIR)/read_test RTL_FILES="$(ECO1_FILES)" eco/read_select_test.sh
+
+# The same test on a copy with the two parity bits swapped must fail on
+# exactly those two bits of every wrapper.
+ECO1_BAD_DIR = $(ECO1_DIR)/read_test_bad
+eco1_read_test_bad: eco1_source
+	rm -rf $(ECO1_BAD_DIR)
+	mkdir -p $(ECO1_BAD_DIR)/source
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_BAD_DIR)/source/
+	sed -i -e 's|FUNCTIONAL_BIT = WORD_BITS / 2 - 1;|FUNCTIONAL_BIT = WORD_BITS / 2;|' \
+	       -e 's|BIST_BIT       = WORD_BITS / 2;|BIST_BIT       = WORD_BITS / 2 - 1;|' \
+	  $(ECO1_BAD_DIR)/source/rtl/sram_read_select.sv
+	if READ_TEST_DIR=$(ECO1_BAD_DIR)/run RTL_FILES="$(subst $(ECO1_SOURCE)/,$(ECO1_BAD_DIR)/source/,$(ECO1_FILES))" \
+	     eco/read_select_test.sh > $(ECO1_BAD_DIR)/test.log 2>&1; then \
+	  echo "eco1_read_test_bad FAIL: the test passed with the parity bits swapped"; exit 1; \
+	fi
+	grep '^READ_SELECT FAIL .* bit ' $(ECO1_BAD_DIR)/test.log
+	test "$$(grep -c '^READ_SELECT FAIL .* bit ' $(ECO1_BAD_DIR)/test.log)" = 14
+	test "$$(grep -cE '^READ_SELECT FAIL u_core\.(u_(acq|rxfb|txfb)[01] bit (15|16)|u_tb bit (31|32)):' \
+	  $(ECO1_BAD_DIR)/test.log)" = 14
+	echo "eco1_read_test_bad PASS: the test fails on the two swapped bits of every wrapper"
 
 # Synthesis of the patched RTL with the release's script. The read-select
 # modules stay levels of their own there; the flat copy is the reference
