@@ -397,8 +397,22 @@ eco1_check_layers:
 
 # Global-route overflow of the final placement, which the ECO's incremental
 # routing does not report
+ECO1_OVERFLOW_DIR ?= $(ECO1_DIR)/overflow
 eco1_overflow:
-	OVERFLOW_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash -no_init eco/eco1_overflow.tcl
+	OVERFLOW_ODB=$(ECO1_RESULTS)/6_final.odb OVERFLOW_DIR=$(ECO1_OVERFLOW_DIR)/final \
+	  openroad -exit -no_splash -no_init eco/eco1_overflow.tcl
+
+# The same check with 80% of every layer's capacity taken away must fail on
+# the router's overflow. Two extra iterations stop the router within minutes.
+eco1_overflow_bad:
+	mkdir -p $(ECO1_OVERFLOW_DIR)
+	if OVERFLOW_ODB=$(ECO1_RESULTS)/6_final.odb OVERFLOW_DIR=$(ECO1_OVERFLOW_DIR)/bad \
+	     OVERFLOW_ADJUSTMENT=0.80 OVERFLOW_ITERATIONS=2 \
+	     openroad -exit -no_splash -no_init eco/eco1_overflow.tcl > $(ECO1_OVERFLOW_DIR)/bad.log 2>&1; then \
+	  echo "eco1_overflow_bad FAIL: the overflow check passed with 80% of every layer taken away"; exit 1; \
+	fi
+	grep -E '^OVERFLOW FAIL: [1-9][0-9]*$$' $(ECO1_OVERFLOW_DIR)/bad.log
+	echo "eco1_overflow_bad PASS: the overflow check fails on the router's overflow"
 
 # No flip-flop masked, and every SRAM address, data and enable pin observed
 # by a capture. The chains are those of release 1.0.

@@ -23,9 +23,38 @@ if {[info exists ::env(OVERFLOW_ADJUSTMENT)]} {
     set_global_routing_layer_adjustment $layer $::env(OVERFLOW_ADJUSTMENT)
   }
 }
-global_route -verbose
 
-# global_route stops with an error if overflow remains, so reaching this line
-# means none. OVERFLOW_ADJUSTMENT takes most of every layer's capacity away,
-# to see the check fail.
-puts "OVERFLOW PASS: global route of the final placement without overflow"
+# Extra iterations as in the flow's GLOBAL_ROUTE_ARGS. OVERFLOW_ITERATIONS
+# cuts them short on a bad input, so the router stops with its overflow.
+set iterations 30
+if {[info exists ::env(OVERFLOW_ITERATIONS)]} {
+  set iterations $::env(OVERFLOW_ITERATIONS)
+}
+
+set output_dir $::env(OVERFLOW_DIR)
+file mkdir $output_dir
+set log_file [file join $output_dir global_route.log]
+tee -file $log_file [list global_route -verbose -allow_congestion -congestion_iterations $iterations \
+  -congestion_report_file [file join $output_dir congestion.rpt]]
+
+# Router's own overflow figure
+# The Total row of the final congestion table (GRT-0096) ends in the total
+# overflow, after the maximum horizontal and vertical overflow.
+set log [open $log_file]
+set text [read $log]
+close $log
+set table [string first "GRT-0096" $text]
+set overflow ""
+if {$table >= 0} {
+  regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} \
+    [string range $text $table end] -> overflow
+}
+if {$overflow eq ""} {
+  puts "OVERFLOW FAIL: no total overflow row in $log_file"
+  exit 1
+}
+if {$overflow != 0} {
+  puts "OVERFLOW FAIL: $overflow"
+  exit 1
+}
+puts "OVERFLOW PASS: global route of the final placement, total overflow 0"
