@@ -155,8 +155,8 @@ xcheck:
 # lists them.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
-ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_overflow eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
-                     eco1_signoff_run eco1_ir_map eco1_image views views_check
+ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_overflow eco1_overflow_bad eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
+                     eco1_signoff_run eco1_port_windows eco1_ir_map eco1_image views views_check
 
 .PHONY: signoff signoff_release signoff_eco1 signoff_run scan_sim_final ir_map check_layers
 signoff: gds
@@ -266,26 +266,33 @@ pinout:
 # ------------------------------------------------------------------------------
 
 # Windows at the pads, strobe capture and worst slacks of mode func at each
-# sign-off corner, on the final database with the sign-off run's extraction,
-# in the table layout of doc/integration.rst (4.3, 4.4, 4.6). Each corner
-# has a session of its own. PORT_WINDOWS_RUN names the run in the tables.
-PORT_WINDOWS_DIR     = $(BUILD_DIR)/port_windows
-PORT_WINDOWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-PORT_WINDOWS_RUN    ?= unnamed
+# sign-off corner, and the tester windows of mode shift at the slow and fast
+# corners, on a final database with its sign-off run's extraction, in the
+# table layout of doc/integration.rst (4.3, 4.4, 4.6, 6.2). Each mode and
+# corner has a session of its own. PORT_WINDOWS_RUN names the run in the
+# tables. The hand-off's figures come from eco1_port_windows.
+PORT_WINDOWS_ODB           ?= $(ORFS_RESULTS)/6_final.odb
+PORT_WINDOWS_PARASITICS    ?= $(SIGNOFF_OUT)/roscoff/parasitics
+PORT_WINDOWS_DIR           ?= $(BUILD_DIR)/port_windows
+PORT_WINDOWS_CORNERS        = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PORT_WINDOWS_SHIFT_CORNERS  = slow_1p08V_125C fast_1p32V_m40C
+PORT_WINDOWS_RUN           ?= unnamed
 
 .PHONY: port_windows
 port_windows:
-	rm -rf $(PORT_WINDOWS_DIR) $(BUILD_DIR)/port_windows.txt
+	rm -rf $(PORT_WINDOWS_DIR) $(PORT_WINDOWS_DIR).txt
 	mkdir -p $(PORT_WINDOWS_DIR)
-	for corner in $(PORT_WINDOWS_CORNERS); do \
-	  PORT_WINDOWS_CORNER=$$corner PORT_WINDOWS_ODB=$(ORFS_RESULTS)/6_final.odb \
-	  PORT_WINDOWS_SPEF=$(SIGNOFF_OUT)/roscoff/parasitics/$$corner.spef \
-	  PORT_WINDOWS_RESULT=$(PORT_WINDOWS_DIR)/$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	for session in $(addprefix func:,$(PORT_WINDOWS_CORNERS)) $(addprefix shift:,$(PORT_WINDOWS_SHIFT_CORNERS)); do \
+	  mode=$${session%%:*}; corner=$${session#*:}; \
+	  PORT_WINDOWS_MODE=$$mode PORT_WINDOWS_CORNER=$$corner PORT_WINDOWS_ODB=$(PORT_WINDOWS_ODB) \
+	  PORT_WINDOWS_SPEF=$(PORT_WINDOWS_PARASITICS)/$$corner.spef \
+	  PORT_WINDOWS_RESULT=$(PORT_WINDOWS_DIR)/$${mode}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -no_init -threads 1 flow/port_windows.tcl \
-	    > $(PORT_WINDOWS_DIR)/$$corner.log 2>&1 || { tail -n 5 $(PORT_WINDOWS_DIR)/$$corner.log; exit 1; }; \
+	    > $(PORT_WINDOWS_DIR)/$${mode}_$$corner.log 2>&1 || { tail -n 5 $(PORT_WINDOWS_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done
 	PORT_WINDOWS_DIR=$(PORT_WINDOWS_DIR) PORT_WINDOWS_CORNERS="$(PORT_WINDOWS_CORNERS)" \
-	  PORT_WINDOWS_RUN=$(PORT_WINDOWS_RUN) PORT_WINDOWS_TABLE=$(BUILD_DIR)/port_windows.txt \
+	  PORT_WINDOWS_SHIFT_CORNERS="$(PORT_WINDOWS_SHIFT_CORNERS)" \
+	  PORT_WINDOWS_RUN=$(PORT_WINDOWS_RUN) PORT_WINDOWS_TABLE=$(PORT_WINDOWS_DIR).txt \
 	  openroad -exit -no_splash -no_init flow/port_windows.tcl
 
 # ==============================================================================
@@ -391,7 +398,7 @@ eco1:
 
 ECO1_SIGNOFF = signoff run signoff/roscoff_eco1.toml
 
-.PHONY: eco1_check_layers eco1_overflow eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck eco1_signoff_run eco1_ir_map
+.PHONY: eco1_check_layers eco1_overflow eco1_overflow_bad eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck eco1_signoff_run eco1_port_windows eco1_ir_map
 eco1_check_layers:
 	CHECK_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash -no_init tests/check_layers.tcl
 
@@ -440,6 +447,11 @@ eco1_xcheck:
 
 eco1_signoff_run:
 	$(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/roscoff_eco1
+
+# Pad and tester windows of the hand-off, from the ECO's sign-off extraction
+eco1_port_windows:
+	$(MAKE) port_windows PORT_WINDOWS_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  PORT_WINDOWS_PARASITICS=$(SIGNOFF_OUT)/roscoff_eco1/parasitics PORT_WINDOWS_DIR=$(ECO1_DIR)/port_windows
 
 eco1_ir_map:
 	$(MAKE) ir_map IR_DIR=$(SIGNOFF_OUT)/roscoff_eco1/ir IR_MAP=$(ECO1_DIR)/ir_map

@@ -1,5 +1,5 @@
 # ==============================================================================
-# port_windows.tcl   Timing windows at the pads, mode func
+# port_windows.tcl   Timing windows at the pads, modes func and shift
 # ==============================================================================
 
 set script_file [file normalize [info script]]
@@ -59,6 +59,16 @@ set window_rows {
     "``spi_miso``"                        "earliest change after the rising edge"
 }
 
+# Tester windows of mode shift, where clk is the tester's 50 ns clock
+set shift_inputs {adc_i[*] adc_q[*] adc_strobe spi_cs_n spi_mosi}
+set shift_outputs {dac_i[*] dac_q[*] epoch_out status_lock status_irq spi_miso}
+set shift_rows [list \
+  scan_en.setup   {scan_en}                          setup    - "Setup of ``scan_en`` before the edge" \
+  inputs.setup    $shift_inputs                      setup    - "Setup of the other inputs before the edge" \
+  inputs.hold     [concat $shift_inputs scan_en]     hold     - "Hold of the inputs after the edge" \
+  outputs.latest  $shift_outputs                     latest   - "Latest output change after the edge" \
+  outputs.earliest $shift_outputs                    earliest - "Earliest output change after the edge"]
+
 set strobe_rows {
   pad_route      %.3f  "Falling strobe through the input pad and route"
   clock_arrival  %.3f  "Clock arrival at the strobe register"
@@ -75,6 +85,10 @@ set strobe_register u_core.u_sample_input.strobe_q
 
 if {[info exists ::env(PORT_WINDOWS_CORNER)]} {
   set corner [setting PORT_WINDOWS_CORNER]
+  set mode   [setting PORT_WINDOWS_MODE]
+  if {$mode ni {func shift}} {
+    fail "no windows of mode $mode, only func and shift"
+  }
   if {![dict exists $corner_views $corner]} {
     fail "no corner $corner, only [dict keys $corner_views]"
   }
@@ -89,7 +103,7 @@ if {[info exists ::env(PORT_WINDOWS_CORNER)]} {
   }
   set database    [setting PORT_WINDOWS_ODB]
   set parasitics  [setting PORT_WINDOWS_SPEF]
-  set constraints [file join $project_dir constraints func.sdc]
+  set constraints [file join $project_dir constraints $mode.sdc]
   foreach file [concat $libraries [list $database $parasitics $constraints]] {
     if {![file readable $file]} {
       fail "$file is missing"
@@ -190,7 +204,10 @@ if {[info exists ::env(PORT_WINDOWS_CORNER)]} {
     puts [join $args "  "]
   }
 
-  puts "Port windows at $corner (ns)"
+  puts "Port windows of mode $mode at $corner (ns)"
+  if {$mode eq "shift"} {
+    set window_rows $shift_rows
+  }
 
   # Input setup is the capture period less the input delay and the setup
   # slack, and hold the input delay less the hold slack, both counted from
@@ -229,22 +246,24 @@ if {[info exists ::env(PORT_WINDOWS_CORNER)]} {
   # Strobe capture
   # ----------------------------------------------------------------------------
 
-  set strobe_pins [get_pins -quiet "$strobe_register*/D"]
-  if {[llength $strobe_pins] != 1} {
-    fail "[llength $strobe_pins] data pins match the strobe register $strobe_register"
-  }
-  set path [worst_path max [list -fall_from [get_ports adc_strobe] -to $strobe_pins] \
-              "from a falling adc_strobe to $strobe_register"]
-  dict with path {
-    set clock_latency [expr {[figure $path clock_arrival] - $capture}]
-    set strobe(pad_route)     [expr {$arrival - $launch - [figure $path input_delay]}]
-    set strobe(clock_arrival) $clock_latency
-    set strobe(setup_time)    [figure $path setup_time]
-    set strobe(slack)         $slack
-    set strobe(lowest_clock)  [expr {$clock_latency - $slack}]
-  }
-  foreach {key - -} $strobe_rows {
-    row strobe $key [format %.6f $strobe($key)]
+  if {$mode eq "func"} {
+    set strobe_pins [get_pins -quiet "$strobe_register*/D"]
+    if {[llength $strobe_pins] != 1} {
+      fail "[llength $strobe_pins] data pins match the strobe register $strobe_register"
+    }
+    set path [worst_path max [list -fall_from [get_ports adc_strobe] -to $strobe_pins] \
+                "from a falling adc_strobe to $strobe_register"]
+    dict with path {
+      set clock_latency [expr {[figure $path clock_arrival] - $capture}]
+      set strobe(pad_route)     [expr {$arrival - $launch - [figure $path input_delay]}]
+      set strobe(clock_arrival) $clock_latency
+      set strobe(setup_time)    [figure $path setup_time]
+      set strobe(slack)         $slack
+      set strobe(lowest_clock)  [expr {$clock_latency - $slack}]
+    }
+    foreach {key - -} $strobe_rows {
+      row strobe $key [format %.6f $strobe($key)]
+    }
   }
 
   # ----------------------------------------------------------------------------
@@ -261,7 +280,7 @@ if {[info exists ::env(PORT_WINDOWS_CORNER)]} {
 
   if {[info exists ::env(PORT_WINDOWS_RESULT)]} {
     set result [open $::env(PORT_WINDOWS_RESULT) w]
-    puts $result "corner  $corner"
+    puts $result "corner  $corner\nmode  $mode"
     puts $result [join $rows \n]
     close $result
   }
@@ -276,23 +295,26 @@ set work_dir   [setting PORT_WINDOWS_DIR]
 set table_file [setting PORT_WINDOWS_TABLE]
 set run        [setting PORT_WINDOWS_RUN]
 set corners    [setting PORT_WINDOWS_CORNERS]
+set shift_corners [setting PORT_WINDOWS_SHIFT_CORNERS]
 
-foreach corner $corners {
-  if {![dict exists $corner_titles $corner]} {
-    fail "no corner $corner, only [dict keys $corner_titles]"
-  }
-  set result [file join $work_dir $corner.txt]
-  if {![file exists $result]} {
-    fail "no result of $corner, see [file rootname $result].log"
-  }
-  set channel [open $result]
-  foreach line [split [string trim [read $channel]] \n] {
-    set fields [regexp -all -inline {\S+} $line]
-    if {[lindex $fields 0] in {window strobe worst}} {
-      set value([lindex $fields 0].[lindex $fields 1].$corner) [lindex $fields 2]
+foreach {mode mode_corners} [list func $corners shift $shift_corners] {
+  foreach corner $mode_corners {
+    if {![dict exists $corner_titles $corner]} {
+      fail "no corner $corner, only [dict keys $corner_titles]"
     }
+    set result [file join $work_dir ${mode}_$corner.txt]
+    if {![file exists $result]} {
+      fail "no result of mode $mode at $corner, see [file rootname $result].log"
+    }
+    set channel [open $result]
+    foreach line [split [string trim [read $channel]] \n] {
+      set fields [regexp -all -inline {\S+} $line]
+      if {[lindex $fields 0] in {window strobe worst}} {
+        set value($mode.[lindex $fields 0].[lindex $fields 1].$corner) [lindex $fields 2]
+      }
+    }
+    close $channel
   }
-  close $channel
 }
 
 proc value {name corner format} {
@@ -321,22 +343,32 @@ proc table {header rows} {
 }
 
 set titles [lmap corner $corners { dict get $corner_titles $corner }]
+set shift_titles [lmap corner $shift_corners { dict get $corner_titles $corner }]
 
 set windows {}
 foreach {key - - ports window} $window_rows {
-  lappend windows [concat [list $ports $window] [lmap corner $corners { value window.$key $corner %.2f }] [list $run]]
+  lappend windows [concat [list $ports $window] [lmap corner $corners { value func.window.$key $corner %.2f }] [list $run]]
 }
 set strobes {}
 foreach {key format label} $strobe_rows {
-  lappend strobes [concat [list $label] [lmap corner $corners { value strobe.$key $corner $format }] [list $run]]
+  lappend strobes [concat [list $label] [lmap corner $corners { value func.strobe.$key $corner $format }] [list $run]]
+}
+set tester {}
+foreach {key - - - label} $shift_rows {
+  lappend tester [concat [list $label] [lmap corner $shift_corners { value shift.window.$key $corner %.2f }] [list $run]]
 }
 set summary {}
-foreach check {setup hold} {
-  lappend summary [concat [list func $check] [lmap corner $corners { value worst.$check $corner %+.3f }] [list $run]]
+foreach mode {func shift} mode_corners [list $corners $shift_corners] {
+  foreach check {setup hold} {
+    lappend summary [concat [list $mode $check] \
+      [lmap corner $corners {
+        expr {$corner in $mode_corners ? [value $mode.worst.$check $corner %+.3f] : "-"}
+      }] [list $run]]
+  }
 }
 
 set text [join [list \
-  "Pad timing windows of mode func, written by flow/port_windows.tcl from the" \
+  "Pad timing windows of modes func and shift, written by flow/port_windows.tcl from the" \
   "results in $work_dir." \
   "" \
   "Windows at the pads (integration notes 4.3), in ns" \
@@ -349,7 +381,11 @@ set text [join [list \
   "" \
   "Timing summary (4.6), in ns" \
   "" \
-  [table [concat {Mode Check} $titles Run] $summary]] \n]
+  [table [concat {Mode Check} $titles Run] $summary] \
+  "" \
+  "Windows of mode shift (6.2), in ns" \
+  "" \
+  [table [concat Window $shift_titles Run] $tester]] \n]
 
 set output [open $table_file w]
 puts $output $text
