@@ -543,8 +543,10 @@ none of them again.
 The plan of ECO 1 (``doc/eco1.rst``) and its draft RTL patch were reviewed by
 a reader who had no part in them, with only the requirements, sections 8 to
 10 of the specification, the two SRAM wrappers and the macros' pin order.
-The findings are listed below. The covering run is ``signoff-6``
-(``runs/signoff-6.rst``), whose ``roscoff_eco1`` half signs off release 1.1.
+The findings are listed below. The covering run is ``signoff-7``
+(``runs/signoff-7.rst``), whose ``roscoff_eco1`` half signs off release 1.1.
+A row that names ``signoff-6`` was first closed there and holds in
+``signoff-7`` too.
 
 .. list-table::
    :header-rows: 1
@@ -564,10 +566,13 @@ The findings are listed below. The covering run is ``signoff-6``
      - moderate
      - None in ECO 1. Taking the requests in front of the gate would need
        nets that the release's database gives no name to, outside the
-       read-select cells. The pin nets are observed, and the requests are
-       covered by the bench and the memory BIST. Stated in the
-       specification, section 10.2.
-     - ``+test=bist``, ``+test=framebuf``; listed as open in the README
+       read-select cells. The pin nets are observed. The memory BIST tests
+       the request behind ``A_BIST_MEN``. The functional request behind
+       ``A_MEN`` is reached by no production test and is exercised only by
+       the testbench in simulation. Stated in the specification, section
+       10.2, and left for the next base-layer release (section 8.2).
+     - ``+test=bist``, ``+test=framebuf`` in simulation; listed as open in
+       the README
    * - E2
      - A wrapper loaded with ``read_pending_q`` at 0 holds its read
        register in a capture, so all its pins go unobserved in that
@@ -600,9 +605,14 @@ The findings are listed below. The covering run is ``signoff-6``
        nothing.
      - moderate
      - ``[frozen]`` keeps ports, pins, pin order, outline, clock tree and
-       placement, with the replaced ``A_DOUT`` buffers and the fillers as
-       exceptions and their reason.
-     - ``signoff`` frozen in ``signoff-6``
+       placement, with no exception. No start cell is replaced or moved:
+       each select goes between the ``A_DOUT`` pin and the release's
+       buffer, which keeps its cell and place. The fillers are placed again
+       around the new cells (100,338 filler and decap cells at the start,
+       99,510 at the end in ``signoff-6``), and the check passed with them
+       changed, so it does not count filler cells.
+     - ``signoff`` frozen in ``signoff-6`` (1,010 cells added, none
+       removed, resized or moved)
    * - E6
      - Forcing the macro's own port in simulation never reaches the
        bypass, and cutting only the macro pin would not fail the check.
@@ -627,3 +637,86 @@ The findings are listed below. The covering run is ``signoff-6``
      - Stated in ``doc/eco1.rst``; measured by ``power`` and ``ir`` on
        the ECO netlist.
      - ``signoff`` power and ir in ``signoff-6``
+
+8.1 Second reading of release 1.1
+---------------------------------
+
+A reading of the release 1.1 documents and scripts after run ``signoff-6``
+found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q2
+     - The integration notes handed over pad windows measured on release
+       1.0 and shift-mode tester windows measured on ``signoff-3``, while
+       the hand-off views come from the 1.1 database.
+     - moderate
+     - ``make signoff`` measures the pad windows of mode ``func`` and the
+       tester windows of mode ``shift`` on the ECO's final database with
+       its sign-off extraction (``eco1_port_windows``).
+     - ``eco1_port_windows`` in ``signoff-7``
+   * - Q3
+     - ``eco1_overflow`` had been seen to fail only by a time-out, never on
+       an overflow figure.
+     - moderate
+     - The check reads the router's total overflow, and
+       ``eco1_overflow_bad`` takes 80% of every layer's capacity away and
+       must fail on that figure.
+     - ``eco1_overflow_bad`` in ``signoff-7``
+   * - Q4
+     - No testbench drove ``test_mode`` high, so a wrong tap order in the
+       patch would have passed every check.
+     - serious
+     - ``make eco1_read_test`` compares each wrapper's test-mode read
+       register with the table of specification 8.1 on random pin values;
+       ``make eco1_read_test_bad`` swaps two taps and must fail.
+     - ``make test`` in CI
+   * - Q5
+     - Row E5 named exceptions of ``[frozen]`` that the configuration does
+       not have.
+     - minor
+     - Row E5 says what the configuration does and why no exception is
+       needed.
+     - this document
+   * - Q6
+     - Specification 10.2 said that the BIST tests the enable requests in
+       front of the ``test_mode`` gate, but the BIST reaches only the
+       request behind ``A_BIST_MEN``.
+     - moderate
+     - Specification 10.2, the README and row E1 say which request each
+       test reaches.
+     - documents of release 1.1
+
+8.2 Left for the next base-layer release
+----------------------------------------
+
+Two rows need changes to cells or clock wiring that ECO 1 keeps frozen. They
+are listed below with the reason and stay open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - ID
+     - Case
+     - Reason
+   * - E1
+     - The enable requests in front of the ``test_mode`` gate are not
+       observed by scan, and the functional request behind ``A_MEN`` is
+       reached by no production test.
+     - An observation point in front of the gate needs a new cell on a net
+       inside the wrapper logic of release 1.0, which has no name there.
+   * - C1
+     - The leaf of correlator tap[9] runs around SRAM ACQ0 (1,145 um of
+       wire against 450 um straight). Its clock pin slew is 130 ps at the
+       typical corner, under the 150 ps limit, and 166 ps at the slow
+       corner (trace in ``runs/signoff-6.rst``).
+     - A leaf of its own north of ACQ0 for taps 8 to 11 changes the clock
+       tree, which ``[frozen]`` keeps for the ECO.

@@ -51,8 +51,10 @@ register and its own D input is 0 in test mode. A pattern that observes a
 wrapper's pins must set it. The wrappers run on ``clk`` without a clock
 gate. ``A_MEN`` and ``A_BIST_MEN`` are held at 0 in test mode, so their pin
 nets are observed but the enable requests behind the ``test_mode`` gate are
-not. Those requests, like the macro arrays, are tested by the bench and the
-memory BIST.
+not. The memory BIST drives the macros through their BIST port, so it tests
+the arrays and the request behind ``A_BIST_MEN``. The functional request
+behind ``A_MEN`` is reached by no production test and is exercised only by
+the testbench in simulation.
 
 1.2 RTL
 -------
@@ -135,10 +137,18 @@ SRAM input pins observed                ``make eco1_scan_sim``: the net of each 
                                         ``read_pending_q`` loaded 1, changes a captured flip-flop
 Observation check fails on a cut        ``make eco1_scan_cut``: the bypass input of one pin moved
                                         to a tie cell fails that pin alone
+Test-mode read data                     ``make eco1_read_test`` (in ``make test``): random
+                                        values on every macro input pin of each wrapper of the
+                                        patched RTL, read register compared with the table of
+                                        section 1.1
+Read-data test fails on swapped taps    ``make eco1_read_test_bad``: the two parity taps swapped
+                                        in a copy fail exactly those bits of every wrapper
 Global-route overflow                   ``make eco1_overflow``: the final placement routed
-                                        globally from scratch
+                                        globally from scratch, the router's total overflow 0
+Overflow check fails on overflow        ``make eco1_overflow_bad``: 80% of every layer's capacity
+                                        taken away, the check fails on the router's figure
 Layout and timing                       every check of ``signoff/roscoff.limits.toml``
 Unchanged layout                        ``frozen`` against the release 1.0 database: ports, pins,
                                         pin order, outline, clock tree and the placement of every
-                                        start cell but the replaced ``A_DOUT`` buffers and fillers
+                                        start cell, with no exception
 ======================================  ==========================================================

@@ -514,7 +514,9 @@ The following were not analysed, or rest on models:
   was proved equal to the synthesis of the patched RTL (run ``signoff-6``).
 - In test mode ``A_MEN`` and ``A_BIST_MEN`` are 0, so a capture observes
   their pin nets but not the enable requests in front of the ``test_mode``
-  gate. The bench and the memory BIST cover those requests.
+  gate. The memory BIST tests the request behind ``A_BIST_MEN``. The
+  functional request behind ``A_MEN`` is reached by no production test and
+  is exercised only by the testbench in simulation.
 - The release of the ``spi_sclk`` domain by ``rst_n`` is listed as a crossing
   with its reason and was not verified.
 - No test patterns were generated and no fault coverage was measured. The

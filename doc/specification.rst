@@ -798,8 +798,11 @@ of the 697 address, data and enable pins of the seven macros (91 on each
 read-register bit. A wrapper's read register loads only if its
 ``read_pending_q`` flip-flop is shifted in as 1, since that flip-flop's D
 input is 0 in test mode. ``A_MEN`` and ``A_BIST_MEN`` are 0 throughout test
-mode, so the enable requests in front of the ``test_mode`` gate are not
-observed. The arrays and those requests are tested by the BIST.
+mode, so scan does not observe the enable requests in front of the
+``test_mode`` gate. The memory BIST (section 10.3) drives the macros through
+their BIST port, so it tests the arrays and the request behind
+``A_BIST_MEN``. The functional request behind ``A_MEN`` is reached by no
+production test and is exercised only by the testbench in simulation.
 
 10.3 BIST
 ---------

@@ -106,8 +106,10 @@ signal wire or via lies above Metal5.
 
 Other open items: `A_MEN` and `A_BIST_MEN` are 0 throughout test mode, so
 the bypass observes their pin nets but not the enable requests behind the
-`test_mode` gate (design review E1; the bench and the memory BIST cover
-them); a wrapper's pins are observed only by patterns that load its
+`test_mode` gate (design review E1). The memory BIST tests the request
+behind `A_BIST_MEN`, while the functional request behind `A_MEN` is reached
+by no production test and is exercised only by the testbench in simulation;
+a wrapper's pins are observed only by patterns that load its
 `read_pending_q` with 1; the worst clock pin slew (130 ps at a correlator
 tap flip-flop, limit 150 ps) comes from a leaf of the release 1.0 tree that
 reaches around SRAM ACQ0, 1,145 um of wire where the straight line is 450
@@ -168,7 +170,10 @@ lock,design,bench,coverage,mutants`. The other runs the flow through placement, 
 `tests/check_floorplan.tcl` on the placed database (utilization, macro places
 and orientations, halos, pad sides and order, routing layers, chains, supplies
 and legal placement) and `signoff run --early` on it. The function half also applies the ECO's
-patch to a copy of the RTL. A clean clone takes about 15 minutes.
+patch to a copy of the RTL and runs `eco1_read_test`, which compares each
+SRAM wrapper's test-mode read data with the table of specification 8.1 on
+random pin values, and `eco1_read_test_bad`, which must see that test fail
+with two taps swapped. A clean clone takes about 15 minutes.
 
 Other targets are `make place` (the placed database under `build/`),
 `make place_image`, `make scan_sim` (shift and capture through the four chains
@@ -185,10 +190,14 @@ skew in every mode at the slow and fast corners, `xcheck`), `signoff run
 signoff/roscoff.toml` and `make ir_map`. The ECO branch builds ECO 1 (`make
 eco1`: the patched RTL, its synthesis, the ECO stage on the release's
 database, the final report and the sealed and filled GDS), then
-`eco1_check_layers`, the scan simulation with no flip-flop masked and every
+`eco1_check_layers`, the global-route overflow of the final placement
+(`eco1_overflow`) and the same check seen to fail on the router's overflow
+with 80% of every layer's capacity taken away (`eco1_overflow_bad`), the scan simulation with no flip-flop masked and every
 SRAM pin observed (`eco1_scan_sim`), the same check seen to fail with one
 pin cut (`eco1_scan_cut`), `eco1_clock_report`, `eco1_xcheck` on the patched
-RTL, `signoff run signoff/roscoff_eco1.toml`, `eco1_ir_map`, `eco1_image`,
+RTL, `signoff run signoff/roscoff_eco1.toml`, the pad and tester windows
+on the ECO's database with that run's extraction (`eco1_port_windows`,
+`PORT_WINDOWS_RUN` names the run in its tables), `eco1_ir_map`, `eco1_image`,
 `make views` and `make views_check`. It lists each step's result in
 `build/signoff/summary.txt` and fails if any step failed. Run `signoff-6`
 took 173 minutes on 15 cores after the release 1.0 flow, 76 of them in the ECO's `signoff run`. With `SIGNOFF_FLAGS=--record` both sign-off
