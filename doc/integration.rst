@@ -20,13 +20,14 @@ of the form "specification 9.2" refer to those files.
 
 The hand-off is release 1.1, release 1.0 with ECO 1 (``eco1.rst``), which
 adds 1,019 cells at the SRAMs' pin edges and changes only the test-mode
-read data. Rows that name run ``signoff-6`` (commit b84ffaf,
-``runs/signoff-6.rst``) were measured on release 1.1. Rows that name run
-``signoff-5`` (commit 781e413) were measured on release 1.0 and not again
-on 1.1; ``signoff-6`` rebuilt release 1.0 with the same database. A row
-that still names run ``signoff-3`` (commit 480add6, ``runs/signoff-3.rst``)
-holds a figure that later runs did not measure again. Both releases ended
-in SIGNOFF OPEN, with only the ``routing:top_layer`` ``tool:`` item open
+read data. Rows that name run ``signoff-7`` (commit 0a7867d,
+``runs/signoff-7.rst``) or ``signoff-6`` (commit b84ffaf, which gave the same
+figures) were measured on release 1.1. Rows that name run ``signoff-5``
+(commit 781e413) were measured on release 1.0 and not again on 1.1; both
+later runs rebuilt release 1.0 with the same database. A row that still
+names run ``signoff-3`` (commit 480add6, ``runs/signoff-3.rst``) holds a
+figure that later runs did not measure again. Both releases ended in
+SIGNOFF OPEN, with only the ``routing:top_layer`` ``tool:`` item open
 (section 9). Measured figures stand in tables with a run column, so that a
 later run can replace them row by row. Figures that rest on the SRAMs'
 Liberty models are marked as estimates.
@@ -152,21 +153,27 @@ sinks. The tree is listed below. Insertion delay and skew are the project's
 clock report (late arrivals with the 5% derate), the same in all three modes.
 The port register figures come from the sign-off clock check over the 44
 port registers of ``clk``; the largest offset is the sign-off figure
-``port_skew_ns`` over every mode and corner.
+``port_skew_ns`` over every mode and corner. The sign-off check judges the
+clock pin slew at the typical corner. The worst pin, the clock pin of
+correlator tap[9], reads 166 ps at the slow corner (trace of run
+``signoff-6``), because its leaf of the release 1.0 tree runs around SRAM
+ACQ0. ECO 1 keeps the tree frozen, so the fix waits for the next base-layer
+release.
 
 ============================================  =======  ===============  =================  =========
 Figure                                        Corner   Limit            Value              Run
 ============================================  =======  ===============  =================  =========
-``clk`` insertion delay, earliest to latest   slow     at most 3.5 ns   1.377 to 1.875 ns  signoff-5
-``clk`` insertion delay, earliest to latest   fast     at most 3.5 ns   0.626 to 0.898 ns  signoff-5
-``clk`` skew                                  slow     at most 0.7 ns   0.497 ns           signoff-5
-``clk`` skew                                  fast     at most 0.7 ns   0.272 ns           signoff-5
-``spi_sclk`` insertion delay                  slow     none             1.494 to 1.510 ns  signoff-5
-``spi_sclk`` insertion delay                  fast     none             0.674 to 0.687 ns  signoff-5
-Port registers, mean arrival                  slow     none             1.664 ns           signoff-5
-Port registers, mean arrival                  fast     none             0.714 ns           signoff-5
-Port registers, largest offset from the mean  any      sign-off 0.5 ns  0.193 ns           signoff-5
-Clock pin slew                                typical  at most 150 ps   130 ps             signoff-5
+``clk`` insertion delay, earliest to latest   slow     at most 3.5 ns   1.378 to 1.892 ns  signoff-7
+``clk`` insertion delay, earliest to latest   fast     at most 3.5 ns   0.626 to 0.902 ns  signoff-7
+``clk`` skew                                  slow     at most 0.7 ns   0.514 ns           signoff-7
+``clk`` skew                                  fast     at most 0.7 ns   0.276 ns           signoff-7
+``spi_sclk`` insertion delay                  slow     none             1.493 to 1.510 ns  signoff-7
+``spi_sclk`` insertion delay                  fast     none             0.673 to 0.687 ns  signoff-7
+Port registers, mean arrival                  slow     none             1.666 ns           signoff-7
+Port registers, mean arrival                  fast     none             0.715 ns           signoff-7
+Port registers, largest offset from the mean  any      sign-off 0.5 ns  0.193 ns           signoff-7
+Clock pin slew                                typical  at most 150 ps   131 ps             signoff-7
+Clock pin slew, correlator tap[9]             slow     none             166 ps             signoff-6
 ============================================  =======  ===============  =================  =========
 
 4.2 Budgets
@@ -196,10 +203,10 @@ Ports                                Reference edge        Board delay          
 -----------------------
 
 The windows that the chip needs at its inputs and gives at its outputs follow
-from the slack of each port group. ``make port_windows`` takes the slacks
-from the final database, the sign-off extraction and the ``func``
-constraints of a run, in one STA session a corner, and mode ``bist`` gives
-the same. On the build of run ``signoff-3`` its port slacks agreed with the
+from the slack of each port group. ``make eco1_port_windows``, a step of
+``make signoff``, takes the slacks from the ECO's final database, its
+sign-off extraction and the ``func`` constraints, in one STA session a
+corner, and mode ``bist`` gives the pads the same budgets. On the build of run ``signoff-3`` its port slacks agreed with the
 sign-off timing's within 3e-6 ns wherever the sign-off report names the same
 path, and it gave every figure of that run's tables. Times are at the pads and count from the rising edge
 of ``clk`` at its pad, or of ``spi_sclk`` for the SPI. The setup time of an
@@ -212,18 +219,18 @@ uncertainty. The windows are listed below in ns.
 ===================================  =========================================  ====  =======  ====  =========
 Ports                                Window                                     Slow  Typical  Fast  Run
 ===================================  =========================================  ====  =======  ====  =========
-``adc_i``, ``adc_q``                 setup before the sample-phase edge         1.16  1.11     1.04  signoff-5
-``adc_i``, ``adc_q``                 hold after the sample-phase edge           1.24  0.82     0.57  signoff-5
-``adc_strobe``                       setup before every edge                    0.67  0.81     0.84  signoff-5
-``adc_strobe``                       hold after every edge                      1.17  0.78     0.55  signoff-5
-``dac_i``, ``dac_q``, ``epoch_out``  latest change after the loading edge       7.07  4.28     2.85  signoff-5
-``dac_i``, ``dac_q``, ``epoch_out``  earliest change after the loading edge     5.13  2.96     1.95  signoff-5
-``status_lock``, ``status_irq``      latest change after the loading edge       6.47  3.93     2.69  signoff-5
-``status_lock``, ``status_irq``      earliest change after the loading edge     5.43  3.12     2.05  signoff-5
-``spi_mosi``                         setup before the rising ``spi_sclk`` edge  1.46  1.33     1.21  signoff-5
-``spi_cs_n``                         fall before the first rising ``spi_sclk``  3.05  2.24     1.75  signoff-5
-``spi_miso``                         latest change after the rising edge        6.33  3.86     2.64  signoff-5
-``spi_miso``                         earliest change after the rising edge      5.53  3.18     2.09  signoff-5
+``adc_i``, ``adc_q``                 setup before the sample-phase edge         1.16  1.11     1.04  signoff-7
+``adc_i``, ``adc_q``                 hold after the sample-phase edge           1.24  0.82     0.57  signoff-7
+``adc_strobe``                       setup before every edge                    0.67  0.80     0.84  signoff-7
+``adc_strobe``                       hold after every edge                      1.17  0.78     0.55  signoff-7
+``dac_i``, ``dac_q``, ``epoch_out``  latest change after the loading edge       7.07  4.28     2.86  signoff-7
+``dac_i``, ``dac_q``, ``epoch_out``  earliest change after the loading edge     5.13  2.96     1.95  signoff-7
+``status_lock``, ``status_irq``      latest change after the loading edge       6.48  3.93     2.69  signoff-7
+``status_lock``, ``status_irq``      earliest change after the loading edge     5.44  3.12     2.05  signoff-7
+``spi_mosi``                         setup before the rising ``spi_sclk`` edge  1.47  1.33     1.22  signoff-7
+``spi_cs_n``                         fall before the first rising ``spi_sclk``  3.05  2.24     1.75  signoff-7
+``spi_miso``                         latest change after the rising edge        6.33  3.85     2.64  signoff-7
+``spi_miso``                         earliest change after the rising edge      5.52  3.18     2.09  signoff-7
 ===================================  =========================================  ====  =======  ====  =========
 
 An ADC word must therefore be stable at the pads from 1.16 ns before to 1.24
@@ -250,11 +257,11 @@ that still meets setup (pad and route plus setup time less 0.7 ns).
 ==============================================  =====  =======  =====  =========
 Figure                                          Slow   Typical  Fast   Run
 ==============================================  =====  =======  =====  =========
-Falling strobe through the input pad and route  1.480  1.218    1.036  signoff-5
-Clock arrival at the strobe register            1.527  0.963    0.651  signoff-5
-Setup time of the strobe register               0.422  0.251    0.151  signoff-5
-Setup slack                                     0.326  0.194    0.164  signoff-5
-Lowest clock arrival that meets setup           1.20   0.77     0.49   signoff-5
+Falling strobe through the input pad and route  1.480  1.218    1.037  signoff-7
+Clock arrival at the strobe register            1.529  0.965    0.652  signoff-7
+Setup time of the strobe register               0.422  0.252    0.151  signoff-7
+Setup slack                                     0.327  0.195    0.165  signoff-7
+Lowest clock arrival that meets setup           1.20   0.77     0.49   signoff-7
 ==============================================  =====  =======  =====  =========
 
 The fast corner leaves the least margin, and the strobe is the chip's worst
@@ -286,15 +293,19 @@ Output edge into 5 pF, the slower of rise and fall  2.08 ns  1.37 ns  0.98 ns  k
 ------------------
 
 The worst slacks of each mode and corner, with extracted parasitics and 5%
-on-chip variation, are listed below in ns.
+on-chip variation, are listed below in ns. ``make eco1_port_windows`` gives
+the rows of ``func`` and ``shift`` on release 1.1, the second at the slow and
+fast corners only. The rows of ``bist`` are those of release 1.0. The
+sign-off run of release 1.1 judged every mode at the slow and fast corners
+and found no negative slack.
 
 =====  =====  ======  =======  ======  =========
 Mode   Check  Slow    Typical  Fast    Run
 =====  =====  ======  =======  ======  =========
-func   setup  +0.176  +0.194   +0.164  signoff-5
-func   hold   +0.046  +0.056   +0.055  signoff-5
-shift  setup  +8.342  +8.674   +8.901  signoff-5
-shift  hold   +0.235  +0.123   +0.061  signoff-5
+func   setup  +0.175  +0.195   +0.165  signoff-7
+func   hold   +0.102  +0.092   +0.062  signoff-7
+shift  setup  +8.342  --       +8.901  signoff-7
+shift  hold   +0.236  --       +0.062  signoff-7
 bist   setup  +0.176  +0.194   +0.164  signoff-5
 bist   hold   +0.046  +0.056   +0.055  signoff-5
 =====  =====  ======  =======  ======  =========
@@ -385,17 +396,18 @@ The tester changes every input (``adc_i``, ``adc_q``, ``adc_strobe``,
 ``spi_cs_n``, ``spi_mosi`` and ``scan_en``) 5 ns to 10 ns after the rising
 ``clk`` edge at its pin, and strobes the outputs in the last 40 ns of the
 cycle. The 5 ns covers the clock insertion delay, so the scan inputs need no
-hold delay cells. The windows of mode ``shift``, found as in section 4.3, are
-listed below in ns.
+hold delay cells. The windows of mode ``shift``, found as in section 4.3 by
+``make eco1_port_windows`` on release 1.1, are listed below in ns. Every one
+fits the tester's 5 ns to 10 ns input change and its 40 ns strobe window.
 
 =========================================  ====  ====  =========
 Window                                     Slow  Fast  Run
 =========================================  ====  ====  =========
-Setup of ``scan_en`` before the edge       6.72  2.95  signoff-3
-Setup of the other inputs before the edge  1.18  1.10  signoff-3
-Hold of the inputs after the edge          1.25  0.61  signoff-3
-Latest output change after the edge        7.34  2.97  signoff-3
-Earliest output change after the edge      5.05  1.92  signoff-3
+Setup of ``scan_en`` before the edge       5.70  2.63  signoff-7
+Setup of the other inputs before the edge  1.25  1.13  signoff-7
+Hold of the inputs after the edge          1.24  0.57  signoff-7
+Latest output change after the edge        7.31  2.94  signoff-7
+Earliest output change after the edge      5.13  1.95  signoff-7
 =========================================  ====  ====  =========
 
 7 Memory BIST
@@ -443,8 +455,8 @@ Final netlist        pass from start states seed1, seed2, seed3 and all ones  si
 ``build/views``, and ``make views_check`` loads each of them in a plain STA
 or OpenROAD session that reads nothing else. ``make signoff`` runs both after
 the sign-off run, because the SPEF views are that run's own extraction. In
-run ``signoff-5`` both passed (``VIEWS PASS: 13 views``, ``VIEWS CHECK PASS:
-13 sessions``). The views are listed below.
+run ``signoff-7`` both passed on release 1.1 (``VIEWS PASS: 13 views``,
+``VIEWS CHECK PASS: 13 sessions``). The views are listed below.
 
 ===============  ==============================================================
 View             Contents
@@ -460,14 +472,15 @@ SDC              constraints, one file per mode (``func``, ``shift``, ``bist``)
 9 Open items and what was not checked
 =====================================
 
-Run ``signoff-6`` ended in SIGNOFF OPEN for both releases, with only the
-``routing:top_layer`` ``tool:`` item open. The one item that it left open
-is listed below, as its sign-off log gives it.
+Run ``signoff-7`` ended in SIGNOFF OPEN for both releases, with only the
+``routing:top_layer`` ``tool:`` item open, and every project step of
+``make signoff`` passed. The one item that it left open is listed below, as
+its sign-off log gives it.
 
 ===============================================  =======================================================  =========
 Item                                             Figure                                                   Run
 ===============================================  =======================================================  =========
-Routing above Metal5 (``tool:`` row)             53 signal pins on the bond pads                          signoff-6
+Routing above Metal5 (``tool:`` row)             53 signal pins on the bond pads                          signoff-7
 ===============================================  =======================================================  =========
 
 The sign-off check counts the bond-pad port pins on TopMetal2 as nets above
@@ -511,7 +524,9 @@ The following were not analysed, or rest on models:
 - The final netlist of release 1.1 was proved equal to the release 1.0 RTL
   with ``scan_en`` and ``test_mode`` at 0 only, and 112 of its 18,328
   compare points rest on 20,000 random cycles. With ``test_mode`` free it
-  was proved equal to the synthesis of the patched RTL (run ``signoff-6``).
+  was proved equal to the synthesis of the patched RTL (run ``signoff-7``).
+  ``make eco1_read_test`` checks the test-mode read data of the patched RTL
+  against specification 8.1 on random pin values.
 - In test mode ``A_MEN`` and ``A_BIST_MEN`` are 0, so a capture observes
   their pin nets but not the enable requests in front of the ``test_mode``
   gate. The memory BIST tests the request behind ``A_BIST_MEN``. The
@@ -523,4 +538,4 @@ The following were not analysed, or rest on models:
   scan simulation covers shift and capture.
 - The hand-off views are those of release 1.1, built by ``make views`` and
   read back by ``make views_check`` in every ``make signoff``; both passed
-  in run ``signoff-6``. The Liberty views are written for mode ``func`` only.
+  in run ``signoff-7``. The Liberty views are written for mode ``func`` only.

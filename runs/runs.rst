@@ -15,7 +15,7 @@ record of each run that decided something is in this folder
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
 ``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
 ``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``, ``eco1-trials.rst``,
-``signoff-6.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-6.rst``, ``signoff-7.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -45,6 +45,7 @@ eco1-t3     (4)       ECO stage    -0.134    --        +0.044     --        --  
 eco1-t5     (4)       sign-off     +0.165    0.000     +0.062     --        --     753,550
 eco1-t6     29f5718   ECO stage    +0.157    0.000     +0.048     0         --     --
 signoff-6   b84ffaf   sign-off     +0.165    0.000     +0.062     0         0      753,600
+signoff-7   0a7867d   sign-off     +0.165    0.000     +0.062     0         0      753,600
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -88,4 +89,9 @@ on its routed database. Run ``signoff-6``
 signoff``; its release 1.0 half gave the figures of ``signoff-5`` again. Its
 overflow is from ``make eco1_overflow`` on its final placement, its DRC
 column the sign-off drc count, its layout ``signoff-6.png`` and its IR maps
-``ir-signoff-6.png`` and ``ir-signoff-6-hotspot.png``.
+``ir-signoff-6.png`` and ``ir-signoff-6-hotspot.png``. Run ``signoff-7``
+(``signoff-7.rst``) is the first ``make signoff`` of one commit, from a clean
+clone, in which every project step passed. Both configurations ended in
+SIGNOFF OPEN on the ``routing:top_layer`` tool row alone, with every figure
+of ``signoff-6`` and the same pictures, and it measured the pad and tester
+windows of release 1.1.

@@ -11,10 +11,11 @@ controlled over SPI.
 
 ![Routed design](runs/signoff-6.png)
 
-The picture shows the routed chip of release 1.1 in run `signoff-6` (the
-flow's final image of the ECO's database at commit b84ffaf), with the SRAMs,
-the supply mesh and the pad ring. `runs/eco1-cells.png` shows the ECO's
-1,019 cells along the SRAMs' pin edges.
+The picture shows the routed chip of release 1.1, the flow's final image of
+the ECO's database, with the SRAMs, the supply mesh and the pad ring. Run
+`signoff-7` (commit 0a7867d) drew it byte for byte as run `signoff-6` did,
+under whose name it is kept. `runs/eco1-cells.png` shows the ECO's 1,019
+cells along the SRAMs' pin edges.
 
 ## Status
 
@@ -31,69 +32,64 @@ locked limits. Release 1.0's RTL, constraints and flow scripts are
 unchanged, and `make signoff` still builds its database and checks it with
 `signoff/roscoff.toml`.
 
-The latest `make signoff` is run `signoff-6` (commit b84ffaf,
-`runs/signoff-6.rst`). In a clean clone of commit 4e496a3, `make gds` first
-rebuilt release 1.0, with a final database and netlist byte-identical to
-those of run `signoff-5`. The checkout was then moved to commit b84ffaf,
-which changes none of the release's RTL, constraints or flow scripts, so the
-flow's stages stood, and `make signoff` ran both branches. The commits after
-b84ffaf change documents, run records, the count of `eco1_scan_cut` and the
-new `make eco1_overflow` step, both of which were run on that build by hand.
-Verdicts:
+The latest `make signoff` is run `signoff-7` (commit 0a7867d,
+`runs/signoff-7.rst`), from a clean clone with the thread count pinned. It
+rebuilt release 1.0 byte-identical to runs `signoff-5` and `signoff-6`,
+then ran both branches, and every one of its 21 project steps passed in
+`build/signoff/summary.txt`. The commits after 0a7867d change documents,
+run records and `signoff/pending` only. Verdicts:
 
 | Configuration | Verdict | Open |
 |---|---|---|
-| `roscoff` (release 1.0) | SIGNOFF OPEN, 27 checks passed, every figure as in `signoff-5` | `routing:top_layer` (`tool:` row) |
-| `roscoff_eco1` (release 1.1) | SIGNOFF OPEN, 28 checks passed, `frozen` among them | `routing:top_layer` (`tool:` row) |
+| `roscoff` (release 1.0) | SIGNOFF OPEN, 28 checks passed, `lock` among them, every figure as in `signoff-5` | `routing:top_layer` (`tool:` row) |
+| `roscoff_eco1` (release 1.1) | SIGNOFF OPEN, 29 checks passed, `lock` and `frozen` among them | `routing:top_layer` (`tool:` row) |
 
-Every other sign-off check passed in both. Of the project checks in
-`build/signoff/summary.txt`, all passed but `eco1_scan_cut`: the scan
-simulation did fail on the cut pin alone, as it must, but the step's own
-count matched the summary line as well as the pin's line. The count was
-fixed in commit 604c4a3, and the step, run again on the same build, passed.
-So the run did not reach a clean
-`summary.txt` at one commit, and that stands open as the row
-`eco1_clean_signoff` of `signoff/pending` until the next `make signoff`. Only SIGNOFF PASS is signed off, so the `routing:top_layer`
-item, a fault of the command that stands as a `tool:` row of
-`signoff/pending` for both configurations, keeps the chip short of it.
+Every other sign-off check passed in both. Only SIGNOFF PASS is signed off,
+so the `routing:top_layer` item, a fault of the command that stands as a
+`tool:` row of `signoff/pending` for both configurations, keeps the chip
+short of it. The command (version 1.6d) judged it again in this run with the
+same result.
 
-The figures below come from the `roscoff_eco1` half of run `signoff-6`
+The figures below come from the `roscoff_eco1` half of run `signoff-7`
 unless the run column says otherwise; `runs/signoff.csv` holds the figures
-that both halves recorded. `runs/signoff-6.rst` compares them with release
-1.0.
+that both halves recorded, unchanged from run `signoff-6`.
+`runs/signoff-6.rst` compares them with release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells, buffers and ties aside | nearest 32,000 | 33,392 (release 1.0: 32,349) | signoff-6 |
+| Logic cells, buffers and ties aside | nearest 32,000 | 33,392 (release 1.0: 32,349) | signoff-7 |
 | Correlators | 24 to 40 | 30 | synth-sizing |
-| SRAMs, pads | 7, 73 | 7, 73 | signoff-6 |
+| SRAMs, pads | 7, 73 | 7, 73 | signoff-7 |
 | Utilization after scan, before the tree | 52% at RTL freeze | 52.1% (release 1.0; the ECO adds 1,019 cells after it) | signoff-5 |
-| Die area | 6,382,300 to 6,383,500 um2 | 6,382,886.4 um2 | signoff-6 |
-| Scan chains | 4, balanced within one flip-flop | 1,430, 1,429, 1,429, 1,429, shifted and captured | signoff-6 |
-| Flip-flops masked at unload | 0 (release 1.0: 256), no X or Z, three random starts | 0; no X or Z in a four-state run; captures equal from seeds 1, 2, 3 and the four-state run | signoff-6 `eco1_scan_sim` |
-| SRAM address, data and enable pins observed by a capture | every pin of the seven SRAMs, and fails with one cut | 697 of 697; with ACQ0 `A_DIN[3]` cut, 696 and that pin named | signoff-6 `eco1_scan_sim`, `eco1_scan_cut` (run again) |
-| Function with `test_mode` low | equal to release 1.0 by proof | `rtl` 7 of 7 against the release 1.0 RTL with `test_mode` and `scan_en` at 0; 112 of 18,328 points rest on 20,000 random cycles, as in release 1.0 | signoff-6 |
-| ECO netlist against the patched RTL | proved | `equiv` 6 of 6 against its synthesis, `test_mode` free | signoff-6 |
-| Bench, BIST and workload on the ECO netlist | pass | `gatesim` 22 of 22 on the patched synthesis and the final netlist, four starts each | signoff-6 |
-| Decoder cycles per bit | at most 4 | 4 | signoff-6 bench workload |
-| Correlator cycles per sample | at most 2 | 2 | signoff-6 bench acquisition |
-| Full search of 2,046 phases | ceil(2046 / 30) = 69 dwells | 69 | signoff-6 bench workload |
-| Turnaround latency | at most 11 cycles, same after every reset | 10 in every run | signoff-6 bench |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | signoff-6 |
-| Line and branch coverage | 90% | 99.4%, 98.9% | signoff-6 |
-| Crossings | every one listed | 12 of 12 | signoff-6 |
-| Unchanged since release 1.0 | ports, pins, pin order, outline, clock tree, placement | no change; 1,010 cells added, 0 removed, resized or moved, 2,303 nets rerouted (the stage counts 1,019 with its 9 antenna diodes) | signoff-6 `frozen` |
-| Timing in every mode at both corners | no negative slack | setup +0.165 ns (fast; +0.175 ns at the slow corner), hold +0.062 ns (fast, shift; +0.102 ns at the slow corner, RXFB0 `A_DIN[5]`, estimate) | signoff-6 |
-| Clock insertion delay, skew | 3.5 ns, 0.7 ns | 1.892 ns, 0.514 ns at the slow corner; 0.902 ns, 0.276 ns at the fast corner (project's script) | signoff-6 |
-| Clock pin slew, typical corner | 150 ps | 131 ps | signoff-6 |
-| SRAM and pad pin loads and slews | Liberty limits | pass | signoff-6 |
-| Power in the workload window | | 64.5 mW (estimate: SRAMs from Liberty) | signoff-6 |
-| Static IR drop per rail | 1.6% at the virus power | 0.35% VDD, 0.33% VSS (estimate) | signoff-6 |
-| DRC | clean | clean (the kit deck) | signoff-6 |
-| LVS | clean | clean | signoff-6 |
-| Global-route overflow | 0 | 0 | signoff-6 `make eco1_overflow` |
+| Die area | 6,382,300 to 6,383,500 um2 | 6,382,886.4 um2 | signoff-7 |
+| Scan chains | 4, balanced within one flip-flop | 1,430, 1,429, 1,429, 1,429, shifted and captured | signoff-7 |
+| Flip-flops masked at unload | 0 (release 1.0: 256), no X or Z, three random starts | 0; no X or Z in a four-state run; captures equal from seeds 1, 2, 3 and the four-state run | signoff-7 `eco1_scan_sim` |
+| SRAM address, data and enable pins observed by a capture | every pin of the seven SRAMs, and fails with one cut | 697 of 697; with ACQ0 `A_DIN[3]` cut, 696 and that pin named | signoff-7 `eco1_scan_sim`, `eco1_scan_cut` |
+| Function with `test_mode` low | equal to release 1.0 by proof | `rtl` 7 of 7 against the release 1.0 RTL with `test_mode` and `scan_en` at 0; 112 of 18,328 points rest on 20,000 random cycles, as in release 1.0 | signoff-7 |
+| ECO netlist against the patched RTL | proved | `equiv` 6 of 6 against its synthesis, `test_mode` free | signoff-7 |
+| Bench, BIST and workload on the ECO netlist | pass | `gatesim` 22 of 22 on the patched synthesis and the final netlist, four starts each | signoff-7 |
+| Decoder cycles per bit | at most 4 | 4 | signoff-7 bench workload |
+| Correlator cycles per sample | at most 2 | 2 | signoff-7 bench acquisition |
+| Full search of 2,046 phases | ceil(2046 / 30) = 69 dwells | 69 | signoff-7 bench workload |
+| Turnaround latency | at most 11 cycles, same after every reset | 10 in every run | signoff-7 bench |
+| Mutants caught | 85% of 30, 70% of 20 | 27 of 30 (90%), 18 of 20 (90%) | signoff-7 |
+| Line and branch coverage | 90% | 99.4%, 98.9% | signoff-7 |
+| Crossings | every one listed | 12 of 12 | signoff-7 |
+| Unchanged since release 1.0 | ports, pins, pin order, outline, clock tree, placement | no change; 1,010 cells added, 0 removed, resized or moved, 2,303 nets rerouted (the stage counts 1,019 with its 9 antenna diodes) | signoff-7 `frozen` |
+| Timing in every mode at both corners | no negative slack | setup +0.165 ns (fast; +0.175 ns at the slow corner), hold +0.062 ns (fast, shift; +0.102 ns at the slow corner, RXFB0 `A_DIN[5]`, estimate) | signoff-7 |
+| Clock insertion delay, skew | 3.5 ns, 0.7 ns | 1.892 ns, 0.514 ns at the slow corner; 0.902 ns, 0.276 ns at the fast corner (project's script) | signoff-7 |
+| Clock pin slew, typical corner | 150 ps | 131 ps at correlator tap[9]; the same pin reads 166 ps at the slow corner, where sign-off does not judge clock pin slew (trace of `signoff-6`), and stays until the next base-layer release because the ECO keeps the tree frozen | signoff-7 |
+| SRAM and pad pin loads and slews | Liberty limits | pass | signoff-7 |
+| Power in the workload window | | 64.5 mW (estimate: SRAMs from Liberty) | signoff-7 |
+| Static IR drop per rail | 1.6% at the virus power | 0.35% VDD, 0.33% VSS (estimate) | signoff-7 |
+| DRC | clean | clean (the kit deck) | signoff-7 |
+| LVS | clean | clean | signoff-7 |
+| Global-route overflow | 0, and the check fails on a bad input | 0; 75,323 with 80% of every layer's capacity taken away | signoff-7 `eco1_overflow`, `eco1_overflow_bad` |
+| Test-mode read data of the seven wrappers | the table of specification 8.1, and fails with two taps swapped | 2,800 random vectors match; the swapped copy fails on exactly those bits | `make test` (`eco1_read_test`, `eco1_read_test_bad`) |
+| Pad and tester windows of release 1.1 | measured on the hand-off database | `doc/integration.rst` sections 4.3, 4.4, 4.6 and 6.2 | signoff-7 `eco1_port_windows` |
 
-The IR maps of release 1.1 are `runs/ir-signoff-6.png` on a scale up to the
+The IR maps of release 1.1, which run `signoff-7` drew again byte for byte,
+are `runs/ir-signoff-6.png` on a scale up to the
 limit and `runs/ir-signoff-6-hotspot.png` on the 5.3 mV scale of the release
 1.0 maps (`runs/ir-signoff-5.png`, `runs/ir-signoff-5-hotspot.png`).
 
@@ -108,25 +104,27 @@ Other open items: `A_MEN` and `A_BIST_MEN` are 0 throughout test mode, so
 the bypass observes their pin nets but not the enable requests behind the
 `test_mode` gate (design review E1). The memory BIST tests the request
 behind `A_BIST_MEN`, while the functional request behind `A_MEN` is reached
-by no production test and is exercised only by the testbench in simulation;
-a wrapper's pins are observed only by patterns that load its
-`read_pending_q` with 1; the worst clock pin slew (130 ps at a correlator
+by no production test and is exercised only by the testbench in simulation
+(left for the next base-layer release, design review 8.2); a wrapper's pins are observed only by patterns that load its
+`read_pending_q` with 1; the worst clock pin slew (131 ps at a correlator
 tap flip-flop, limit 150 ps) comes from a leaf of the release 1.0 tree that
 reaches around SRAM ACQ0, 1,145 um of wire where the straight line is 450
-um, and stays as built because the ECO keeps the tree frozen
-(`runs/signoff-6.rst`); the north band and the range counter have no
+um, reads 166 ps at the slow corner, and stays as built because the ECO
+keeps the tree frozen (`runs/signoff-6.rst`, design review 8.2); the north band and the range counter have no
 placement region, since a region over the band acted as a fence in trial
 `fp1` (`runs/trial-fp1.rst`); hold at the SRAMs' data inputs rests on the
-SRAMs' Liberty hold times, so its margin is an estimate; the shift-mode
-tester windows of `doc/integration.rst` were measured on run `signoff-3`.
+SRAMs' Liberty hold times, so its margin is an estimate; the hold guard of
+the ECO's repair rounds has never been exercised, since no round was needed;
+the `bist` rows of the timing summary in `doc/integration.rst` are release
+1.0's.
 
 ## Release 1.0
 
 Release 1.0 is run `signoff-5` (commit 781e413, `runs/signoff-5.rst`). `make
 gds` builds its final database and sealed GDS under `build/orfs` and
 `build/gds`, and the `roscoff` rows of `build/signoff/summary.txt` (`make
-signoff_release` alone) check it as before. Run `signoff-6` rebuilt it from a
-clean clone of commit 4e496a3 with the same database, netlist and verdict.
+signoff_release` alone) check it as before. Runs `signoff-6` and `signoff-7`
+rebuilt it from clean clones with the same database, netlist and verdict.
 
 ## Hand-off
 
@@ -135,10 +133,11 @@ clean clone of commit 4e496a3 with the same database, netlist and verdict.
 on the bond pads, the Verilog netlist with and without supply pins, Liberty
 and SPEF at the slow, typical and fast corners, and one SDC per mode. `make
 views_check` loads each SDC and Liberty in plain STA sessions with the
-netlist and SPEF. In run `signoff-6` both passed (13 views), from the ECO's database. The pad table is
+netlist and SPEF. In run `signoff-7` both passed (13 views), from the ECO's database. The pad table is
 `doc/pinout.rst` (generated by `make pinout`, unchanged by the ECO), and
-`doc/integration.rst` holds the integration notes, whose pad timing windows
-`make port_windows` computes from a finished build of release 1.0.
+`doc/integration.rst` holds the integration notes, whose pad and tester
+windows `make eco1_port_windows` measures on the ECO's database in every
+`make signoff` (run `signoff-7`).
 
 ## Layout of the repository
 
@@ -199,6 +198,7 @@ RTL, `signoff run signoff/roscoff_eco1.toml`, the pad and tester windows
 on the ECO's database with that run's extraction (`eco1_port_windows`,
 `PORT_WINDOWS_RUN` names the run in its tables), `eco1_ir_map`, `eco1_image`,
 `make views` and `make views_check`. It lists each step's result in
-`build/signoff/summary.txt` and fails if any step failed. Run `signoff-6`
-took 173 minutes on 15 cores after the release 1.0 flow, 76 of them in the ECO's `signoff run`. With `SIGNOFF_FLAGS=--record` both sign-off
+`build/signoff/summary.txt` and fails if any step failed. Run `signoff-7`
+took 3 hours 36 minutes on 15 cores from a clean clone: 84 minutes for
+release 1.0's flow and GDS, then 132 for both branches. With `SIGNOFF_FLAGS=--record` both sign-off
 runs write their figures to `runs/signoff.csv`.
