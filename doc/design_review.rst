@@ -543,8 +543,8 @@ none of them again.
 The plan of ECO 1 (``doc/eco1.rst``) and its draft RTL patch were reviewed by
 a reader who had no part in them, with only the requirements, sections 8 to
 10 of the specification, the two SRAM wrappers and the macros' pin order.
-The findings are listed below. The covering run is ``signoff-7``
-(``runs/signoff-7.rst``), whose ``roscoff_eco1`` half signs off release 1.1.
+The findings are listed below. The covering run is ``signoff-7`` (commit
+0a7867d, ``runs/signoff-7.rst``), whose ``roscoff_eco1`` half signs off release 1.1.
 A row that names ``signoff-6`` was first closed there and holds in
 ``signoff-7`` too.
 
