@@ -7,6 +7,7 @@
     "rtl/clock_mux.sv",
     "rtl/scan_mux.sv",
     "rtl/scan_tie.sv",
+    "rtl/sram_read_select.sv",
     "rtl/sram_1024x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/acquisition_port.sv",

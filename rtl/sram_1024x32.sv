@@ -103,14 +103,20 @@ module sram_1024x32 (
   // Macro enables
   // ---------------------------------------------------------------------------
 
+  logic men_request;
+  logic bist_men_request;
   logic macro_men;
   logic macro_bist_men;
   logic macro_access;
 
+  assign men_request      = men && !bist_enable_q && !quiet_q;
+  assign bist_men_request = bist_men && bist_enable_q && !quiet_q;
+
   // In test mode the macro stays idle, so that shifted patterns neither write
   // it nor break the switching rule when A_BIST_EN shifts with the chains.
-  assign macro_men      = men && !bist_enable_q && !quiet_q && !test_mode;
-  assign macro_bist_men = bist_men && bist_enable_q && !quiet_q && !test_mode;
+  // The read register then takes a bypass of the macro's inputs instead.
+  assign macro_men      = men_request && !test_mode;
+  assign macro_bist_men = bist_men_request && !test_mode;
   assign macro_access   = macro_men || macro_bist_men;
 
   // ---------------------------------------------------------------------------
@@ -140,6 +146,34 @@ module sram_1024x32 (
   );
 
   // ---------------------------------------------------------------------------
+  // Test-mode bypass
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] read_word;
+
+  sram_read_select #(
+    .WORD_BITS    (32),
+    .ADDRESS_BITS (10)
+  ) u_read_select (
+    .test_mode        (test_mode),
+    .macro_dout       (macro_dout),
+    .men_request      (men_request),
+    .macro_men        (macro_men),
+    .macro_wen        (wen),
+    .macro_ren        (ren),
+    .macro_addr       (addr),
+    .macro_din        (din),
+    .macro_bist_en    (bist_enable_q),
+    .bist_men_request (bist_men_request),
+    .macro_bist_men   (macro_bist_men),
+    .macro_bist_wen   (bist_wen),
+    .macro_bist_ren   (bist_ren),
+    .macro_bist_addr  (bist_addr),
+    .macro_bist_din   (bist_din),
+    .read_word        (read_word)
+  );
+
+  // ---------------------------------------------------------------------------
   // Read register
   // ---------------------------------------------------------------------------
 
@@ -154,7 +188,7 @@ module sram_1024x32 (
     end else begin
       read_pending_q <= (macro_men && ren) || (macro_bist_men && bist_ren);
       if (read_pending_q) begin
-        dout <= macro_dout;
+        dout <= read_word;
       end
     end
   end
