@@ -720,3 +720,105 @@ are listed below with the reason and stay open in the README.
        corner (trace in ``runs/signoff-6.rst``).
      - A leaf of its own north of ACQ0 for taps 8 to 11 changes the clock
        tree, which ``[frozen]`` keeps for the ECO.
+
+9 Review of release 2.0
+=======================
+
+Release 2.0 is a base-layer respin of the same chip (specification sections
+8.1, 10.2, 12.2, 12.3 and 13.1). It folds the test bypass of ECO 1 into the
+RTL, adds spare cells and rebuilds the clock leaves, and keeps the die, pads,
+clocks, modes and limits. Its plan was read against the requirements and the
+rest of the plan, looking for faults between the parts of the change, and was
+fixed as listed below. The release run that covers these rows has not been
+made yet, so the last column names the check that will cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Synthesis puts the bypass taps on the wrapper's nets. The flow's pin
+       buffers (530 to 890 of them) and hold cells then leave the macro
+       pins on new nets that no bypass cell reads, so most of the 697 pins
+       read "not observed" again, as in release 1.0.
+     - serious
+     - The flow moves the bypass taps onto the macro-side pin nets after
+       every buffer and delay cell that it adds, and places the bypass
+       cells at the pin edge.
+     - ``scan_sim_final`` (697 of 697 pins and 14 of 14 requests) and
+       ``scan_cut`` in ``make signoff``
+   * - T2
+     - A bypass that takes only the requests ahead of the gate disagrees
+       with a table written on the ``A_MEN`` and ``A_BIST_MEN`` pins, and
+       drops the gated pin nets, so a gated net stuck at 1 is seen only
+       when a read is also requested.
+     - moderate
+     - Each parity bit takes the request and the gated pin net.
+       Specification 8.1 gives the table on both, and 10.2 lists the
+       faults left, the seven ``A_MEN`` pin nets stuck at 0.
+     - ``make read_select_test`` and ``read_select_test_bad`` in CI
+   * - T3
+     - Spare cells inserted after macro placement meet the flow's tie
+       repair, scan replacement and chain stitching, which would tie each
+       input separately, make the spare flip-flops scan cells and take a
+       group's tie as a clock root.
+     - moderate
+     - Spares are inserted after scan replacement and before global
+       placement, fixed and untouchable, with their own ties, and the scan
+       scripts skip ``spare_*``.
+     - ``check_floorplan`` spare rule and its bad input in CI; scan
+       simulation
+   * - T4
+     - A slew limit on every tree pin fails at the first one: the ``clk``
+       pad drives about 836 um of wire to the root, about 320 ps at the
+       slow corner.
+     - moderate
+     - A buffer next to the pad drives the wire to the root. The limit
+       covers every pin from the pad's core-side output to every sink.
+     - ``clock_slew`` at every corner and mode in ``make signoff``, and
+       its bad input
+   * - T5
+     - Moving taps 8 to 11 to a leaf north of ACQ0 rests on where
+       placement puts them. The tap[9] leaf moved between runs with no
+       change to the tree script (641 um in ``signoff-3``, 1,145 um in
+       ``signoff-5``), and the placement estimate read 93 ps where the
+       routed leaf read 166 ps.
+     - moderate
+     - A geometric rule: a leaf with sinks on two sides of a macro and its
+       halo is split, found by query. The slew is checked on global-route
+       parasitics before detailed routing.
+     - ``clock_slew``; the tree script's log of split leaves in the run
+       record
+   * - E1
+     - The functional enable request behind ``A_MEN`` is reached by no
+       production test in release 1.1 (row E1 of section 8, section 8.2).
+     - moderate
+     - The bypass takes both requests ahead of the ``test_mode`` gate.
+     - as T1 and T2
+   * - F1
+     - Release 1.1 was proved equal to release 1.0 only through the ECO's
+       own configuration. A respin changes the RTL of every build.
+     - moderate
+     - A proof of the 2.0 RTL against release 1.0's RTL, taken from its
+       release commit, with ``test_mode`` and ``scan_en`` low, run by
+       ``make signoff``, and seen to fail with one functional change.
+     - ``release_equiv`` and ``release_equiv_bad``
+   * - S1
+     - Mode ``bist`` has no window table of its own, and its timing-summary
+       rows in the integration notes are release 1.0's.
+     - minor
+     - Windows of every mode are measured on the release database inside
+       ``make signoff``.
+     - ``port_windows`` in the release run
+   * - S2
+     - The hold guard of the ECO's repair rounds was never exercised,
+       because no round was needed.
+     - minor
+     - None in release 2.0. The ECO stage leaves the main line, and a
+       later ECO stage shows its guard on a bad input.
+     - next ECO

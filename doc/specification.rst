@@ -636,24 +636,37 @@ wrapper checks the rule on the enables as the macro sees them. The wrappers
 run on the system reset.
 
 While ``test_mode`` is high the read register takes a bypass word of the
-macro's own input pins in place of ``A_DOUT`` (release 1.1). Each address,
-data and enable pin reaches exactly one bit of the word, by an exclusive OR,
-as listed below for a macro of W data bits. Bits W/2 - 1 and W/2 are the
-data bits on either side of the macro's address and enable pins (15 and 16
-of the 1024x32 macros, 31 and 32 of the 256x64 macro). ``A_DLY`` and the bit
-masks are tied and are not part of the word.
+macro's input pins and enable requests in place of ``A_DOUT``. The word comes
+from ``sram_read_select``, a module of its own in each wrapper. Each address,
+data and enable pin, and each of the two enable requests, reaches exactly one
+bit of the word by an exclusive OR, as listed below for a macro of W data
+bits. The functional request is ``men`` with the BIST switch's gating
+(``men`` and not ``A_BIST_EN`` and not quiet), and the BIST request is
+``bist_men`` with the same gating. ``A_MEN`` and ``A_BIST_MEN`` are these
+requests gated by ``test_mode``, so both pins are 0 in test mode whatever
+the requests are. Bits W/2 - 1 and W/2 are the data bits on either side of
+the macro's address and enable pins (15 and 16 of the 1024x32 macros, 31 and
+32 of the 256x64 macro). ``A_DLY`` and the bit masks are tied and are not part
+of the word.
 
-===========  =========================================================================
+===========  ===============================================================================
 Bit          Test-mode read data
-===========  =========================================================================
-W/2 - 1      ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_MEN``, ``A_WEN``,
-             ``A_REN`` and ``A_ADDR``
-W/2          ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_BIST_EN``,
-             ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR``
+===========  ===============================================================================
+W/2 - 1      ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of the functional request,
+             ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR``
+W/2          ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_BIST_EN``, the BIST
+             request, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR``
 Each other   ``A_DIN[k] ^ A_BIST_DIN[k]``
-===========  =========================================================================
+===========  ===============================================================================
 
-While ``test_mode`` is low the read register takes ``A_DOUT`` as before.
+Since ``A_MEN`` and ``A_BIST_MEN`` are 0 in test mode, each parity bit shows
+the request itself, and a pin net stuck at 1 flips it. The flow moves every
+bypass input onto the net at the macro pin itself, behind every buffer and
+delay cell that it puts in front of the pin, so the cells and wires at the
+pins are observed too (section 12.2).
+
+While ``test_mode`` is low the read register takes ``A_DOUT``, and the
+wrappers behave as in releases 1.0 and 1.1.
 
 8.2 Memory BIST
 ---------------
@@ -792,17 +805,24 @@ chains shift at 20 MHz.
 While ``test_mode`` is high the SRAM wrappers hold both macro enables low, so
 shifted patterns never write a macro or access one next to an ``A_BIST_EN``
 change. The read registers capture the bypass word of section 8.1 instead of
-the macro's undefined contents, so no flip-flop is masked at unload, and each
-of the 697 address, data and enable pins of the seven macros (91 on each
-1024x32 macro, 151 on the 256x64 macro) is observed in a capture through one
-read-register bit. A wrapper's read register loads only if its
-``read_pending_q`` flip-flop is shifted in as 1, since that flip-flop's D
-input is 0 in test mode. ``A_MEN`` and ``A_BIST_MEN`` are 0 throughout test
-mode, so scan does not observe the enable requests in front of the
-``test_mode`` gate. The memory BIST (section 10.3) drives the macros through
-their BIST port, so it tests the arrays and the request behind
-``A_BIST_MEN``. The functional request behind ``A_MEN`` is reached by no
-production test and is exercised only by the testbench in simulation.
+the macro's undefined contents, so no flip-flop is masked at unload. Each of
+the 697 address, data and enable pins of the seven macros (91 on each 1024x32
+macro, 151 on the 256x64 macro) and each of the 14 enable requests is
+observed in a capture through one read-register bit. A wrapper's read
+register loads only if its ``read_pending_q`` flip-flop is shifted in as 1,
+since that flip-flop's D input is 0 in test mode.
+
+The memory BIST (section 10.3) drives the macros through their BIST port, so
+it tests the arrays, the BIST port's pins and the request behind
+``A_BIST_MEN``. Scan observes both requests, both values of every other pin
+net, and the gated ``A_MEN`` and ``A_BIST_MEN`` nets stuck at 1. The BIST
+reaches ``A_BIST_MEN`` stuck at 0. The SRAM-boundary faults that no production test reaches are the seven
+``A_MEN`` pin nets stuck at 0: the net is 0 throughout test mode, and the
+BIST does not use the functional port. A functional read after the BIST is
+the only test that would reach them, and none is run in production.
+
+Spare cells (section 12.2) are on no chain. Their flip-flops have their clock
+pins tied low and are not scan flip-flops.
 
 10.3 BIST
 ---------
@@ -895,7 +915,23 @@ pins, so that no part of the ACS array is placed across TB from the rest of
 its loop. Every SRAM signal
 pin whose nearest load (an output) or driver (an input) stands more than
 40 um away gets a buffer of its own just outside the halo, so that the first
-cell behind every pin stands at the pin.
+cell behind every pin stands at the pin. After the pin buffers, and after
+every later repair that puts a cell in front of a macro input, the flow moves
+the inputs of the test bypass (section 8.1) onto the net at the macro pin and
+places the bypass cells along the pin edge.
+
+Spare cells for metal-only changes stand in groups on a regular grid over the
+standard-cell area, one group per about 200 um by 200 um, so that every cell
+has a group within about 150 um. A group holds two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_a21oi_1``, one
+``sg13g2_mux2_1``, one ``sg13g2_xor2_1`` and two ``sg13g2_dfrbp_1``, with
+every input tied by the group's own tie cells and every output open. The
+flip-flops' clock pins are tied low. The groups are inserted after scan
+replacement and before global placement as fixed cells that no repair,
+buffering, tie repair or chain stitching touches, outside the macro halos
+and the Metal4 hot-spot straps. Their instance names start with ``spare_``,
+so that a later metal-only change can name them as the only cells whose
+connections may differ. They are counted apart from the logic cells.
 
 12.3 Clock tree
 ---------------
@@ -910,6 +946,15 @@ limits hold. The ``spi_sclk`` tree is local to the SPI logic. In ``shift`` the
 multiplexer's ``clk`` input is taken from an early node of the ``clk`` tree so
 that the SPI flip-flops land inside the skew limit. Insertion delay and skew
 are reported for every mode and corner.
+
+The ``clk`` pad's core-side output drives a buffer next to the pad, which
+drives the wire to the root. No leaf holds sinks on two sides of a macro and
+its halo. The tree script finds such leaves after clustering, by their
+geometry, and splits them, so the rule holds wherever placement puts the
+sinks. The slew at every pin of the tree, from the pad's core-side output to
+every flip-flop, clock gate, multiplexer and SRAM clock pin, is at most
+150 ps at every corner and in every mode. It is checked on global-route
+parasitics before detailed routing and on the extracted final layout.
 
 12.4 Power grid
 ---------------
@@ -968,6 +1013,12 @@ The die is taller than wide, as the west and east columns require. The outline
 was recomputed from the frozen netlist at RTL freeze: the core kept its
 height and lost 47.5 um of width, and TXFB0 and TXFB1 moved west with the
 east edge.
+
+Release 2.0 keeps this outline. The test bypass (about 11,000 um2 of cells in
+release 1.1) and the spare cells (about 50 groups, about 10,000 um2) come
+after the RTL freeze, so the utilization rises from 52.1% to about 52.7%
+(estimate). The figure measured on the placed database of release 2.0 is
+given in the README beside the freeze's.
 
 13.2 SRAM read and hold
 -----------------------
@@ -1070,6 +1121,14 @@ converter budgets. The DAC path above leaves 4.2 ns of route at the limit and
 exceed the pad and route delay. Skew costs every core path directly, which
 leaves 10.0 - 0.3 - 0.5 = 9.2 ns for logic at the 0.5 ns target. Leaf clusters
 of eight sinks follow the library's fanout limit.
+
+Release 1.0 drove about 836 um of wire from the ``clk`` pad to the root
+buffer, about 320 ps of slew at the slow corner and 205 ps at the typical one
+(estimates), and one leaf of correlator taps reached around ACQ0 with 1,145 um
+of wire, 166 ps at its slowest clock pin. A buffer at the pad splits the root
+wire into a short pad net and a net driven by a cell of the tree library, and
+splitting leaves at the macros keeps every leaf within its 80 um cluster
+diameter. The 150 ps limit holds at the slow corner, where slews are largest.
 
 13.7 IR drop
 ------------
