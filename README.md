@@ -19,6 +19,20 @@ cells along the SRAMs' pin edges.
 
 ## Status
 
+The main line is release 2.0 in progress: a base-layer respin that puts the
+SRAM test bypass of ECO 1 into the RTL, adds spare cells and rebuilds the
+clock leaves (specification 8.1, 10.2, 12.2 and 12.3; design review section
+9). No release 2.0 run has been made yet, so every figure below is release
+1.1's, from run `signoff-7` of commit 0a7867d. Release 1.1 is built from that
+commit (`git checkout 0a7867d && make signoff`), which holds its ECO stage
+and configuration.
+
+| Release | Commit | Run | Contents |
+|---|---|---|---|
+| 1.0 | 781e413 | `signoff-5` | first tape-out |
+| 1.1 | 0a7867d | `signoff-7` | release 1.0 with ECO 1 (SRAM read bypass in test mode) |
+| 2.0 | main, in progress | none yet | bypass in the RTL, spare cells, clock leaves rebuilt |
+
 This is release 1.1: release 1.0 with ECO 1, which makes the logic on both
 sides of the seven SRAMs testable by scan (`doc/eco1.rst`). While
 `test_mode` is high each SRAM wrapper's read register now captures a bypass
