@@ -103,10 +103,8 @@ PLACED_ODB   = $(ORFS_RESULTS)/3_place.odb
 test:
 	$(MAKE) -j2 test_function test_layout
 
-# Testbench on the RTL, with coverage and mutants; the ECO's patch must
-# still apply to the RTL and give the test-mode read data of the table, and
-# the read-data test must fail on a copy with two taps swapped
-test_function: model_selftest eco1_source eco1_read_test eco1_read_test_bad
+# Testbench on the RTL, with coverage and mutants
+test_function: model_selftest
 	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 model_selftest:
@@ -143,42 +141,34 @@ xcheck:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole flow from the checkout to the sealed and filled GDS of release
-# 1.0, then two branches side by side. Release 1.0: the project's own checks
-# on its build (floorplan, pads and utilization on the placed database; scan
-# shift and capture on the final netlist; clock insertion delay and skew in
-# every mode at the slow and fast corners; the four-state reset check) and
-# the sign-off run of signoff/roscoff.toml. ECO 1: its build from the release
-# database, its own checks, the sign-off run of signoff/roscoff_eco1.toml and
-# the hand-off views. Every step runs even if an earlier one fails; the
-# target fails at the end if any step failed, and build/signoff/summary.txt
-# lists them.
+# The whole flow from the checkout to the sealed and filled GDS, then two
+# groups of steps side by side. One runs the sign-off command and the steps
+# that read its extraction (clock slew, pad windows, IR maps, hand-off
+# views); the other runs the project's own checks of the build (floorplan
+# and spare cells, layers, scan shift and capture with every SRAM pin and
+# enable request observed, clock insertion and skew, the four-state reset
+# check, the proof against release 1.0). Every step runs even if an earlier
+# one fails; the target fails at the end if any step failed, and
+# build/signoff/summary.txt lists them.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
-ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_overflow eco1_overflow_bad eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
-                     eco1_signoff_run eco1_port_windows eco1_ir_map eco1_image views views_check
+SIGNOFF_MAIN_STEPS   = signoff_run clock_slew clock_slew_bad port_windows ir_map views views_check
+SIGNOFF_CHECKS_STEPS = check_floorplan check_floorplan_bad check_layers scan_sim_final scan_cut clock_report \
+                       xcheck release_equiv release_equiv_bad
 
-.PHONY: signoff signoff_release signoff_eco1 signoff_run scan_sim_final ir_map check_layers
+.PHONY: signoff signoff_main signoff_checks signoff_run scan_sim_final ir_map check_layers
 signoff: gds
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/summary*.txt
-	@$(MAKE) -j2 signoff_release signoff_eco1
-	@cat $(SIGNOFF_OUT)/summary_roscoff.txt $(SIGNOFF_OUT)/summary_eco1.txt > $(SIGNOFF_OUT)/summary.txt
+	@$(MAKE) -j2 signoff_main signoff_checks
+	@cat $(SIGNOFF_OUT)/summary_main.txt $(SIGNOFF_OUT)/summary_checks.txt > $(SIGNOFF_OUT)/summary.txt
 	@cat $(SIGNOFF_OUT)/summary.txt
-	@tail -n 1 $(SIGNOFF_OUT)/signoff_run.log $(SIGNOFF_OUT)/eco1_signoff_run.log
+	@tail -n 1 $(SIGNOFF_OUT)/signoff_run.log
 	@! grep -q '^FAIL' $(SIGNOFF_OUT)/summary.txt
 
-signoff_release:
+signoff_main signoff_checks: signoff_%:
 	@mkdir -p $(SIGNOFF_OUT)
-	@for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_$(shell echo $* | tr a-z A-Z)_STEPS); do \
 	  if $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  echo "$$result roscoff $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary_roscoff.txt; \
-	done
-
-signoff_eco1:
-	@mkdir -p $(SIGNOFF_OUT)
-	@for step in $(ECO1_SIGNOFF_STEPS); do \
-	  if $(MAKE) $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  echo "$$result roscoff_eco1 $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary_eco1.txt; \
+	  echo "$$result roscoff $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/summary_$*.txt; \
 	done
 
 # Signal wires on Metal5 and below, ports above only on the bond pads
@@ -213,11 +203,11 @@ ir_map:
 # ------------------------------------------------------------------------------
 
 # GDS, abstract, netlists, timing models, parasitics and mode constraints of
-# the hand-off database, ECO 1's, in build/views. The GDS is the one that
-# signoff judged, and the parasitics are the sign-off run's own extraction,
-# so eco1_signoff_run must have run on the same database first.
-VIEWS_RESULTS    ?= $(ECO1_RESULTS)
-VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/roscoff_eco1/parasitics
+# the final database in build/views. The GDS is the one that signoff judged,
+# and the parasitics are the sign-off run's own extraction, so signoff_run
+# must have run on the same database first.
+VIEWS_RESULTS    ?= $(ORFS_RESULTS)
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/roscoff/parasitics
 VIEWS_DIR     = $(BUILD_DIR)/views
 VIEWS_LOGS    = $(BUILD_DIR)/views_logs
 VIEWS_MODES   = func shift bist
@@ -265,12 +255,12 @@ pinout:
 # Pad timing windows
 # ------------------------------------------------------------------------------
 
-# Windows at the pads, strobe capture and worst slacks of mode func at each
-# sign-off corner, and the tester windows of mode shift at the slow and fast
-# corners, on a final database with its sign-off run's extraction, in the
-# table layout of doc/integration.rst (4.3, 4.4, 4.6, 6.2). Each mode and
-# corner has a session of its own. PORT_WINDOWS_RUN names the run in the
-# tables. The hand-off's figures come from eco1_port_windows.
+# Windows at the pads and worst slacks of modes func and bist at each
+# sign-off corner, the strobe capture of mode func, and the tester windows of
+# mode shift at the slow and fast corners, on the final database with its
+# sign-off run's extraction, in the table layout of doc/integration.rst (4.3,
+# 4.4, 4.6, 6.2). Each mode and corner has a session of its own.
+# PORT_WINDOWS_RUN names the run in the tables.
 PORT_WINDOWS_ODB           ?= $(ORFS_RESULTS)/6_final.odb
 PORT_WINDOWS_PARASITICS    ?= $(SIGNOFF_OUT)/roscoff/parasitics
 PORT_WINDOWS_DIR           ?= $(BUILD_DIR)/port_windows
@@ -282,7 +272,8 @@ PORT_WINDOWS_RUN           ?= unnamed
 port_windows:
 	rm -rf $(PORT_WINDOWS_DIR) $(PORT_WINDOWS_DIR).txt
 	mkdir -p $(PORT_WINDOWS_DIR)
-	for session in $(addprefix func:,$(PORT_WINDOWS_CORNERS)) $(addprefix shift:,$(PORT_WINDOWS_SHIFT_CORNERS)); do \
+	for session in $(addprefix func:,$(PORT_WINDOWS_CORNERS)) $(addprefix bist:,$(PORT_WINDOWS_CORNERS)) \
+	                 $(addprefix shift:,$(PORT_WINDOWS_SHIFT_CORNERS)); do \
 	  mode=$${session%%:*}; corner=$${session#*:}; \
 	  PORT_WINDOWS_MODE=$$mode PORT_WINDOWS_CORNER=$$corner PORT_WINDOWS_ODB=$(PORT_WINDOWS_ODB) \
 	  PORT_WINDOWS_SPEF=$(PORT_WINDOWS_PARASITICS)/$$corner.spef \
@@ -294,170 +285,3 @@ port_windows:
 	  PORT_WINDOWS_SHIFT_CORNERS="$(PORT_WINDOWS_SHIFT_CORNERS)" \
 	  PORT_WINDOWS_RUN=$(PORT_WINDOWS_RUN) PORT_WINDOWS_TABLE=$(PORT_WINDOWS_DIR).txt \
 	  openroad -exit -no_splash -no_init flow/port_windows.tcl
-
-# ==============================================================================
-# ECO 1, release 1.1: SRAM read bypass in test mode
-# ==============================================================================
-
-# Release 1.0 above stays as it was built. The ECO patches a copy of the RTL,
-# synthesizes it with the same script, and edits the final database of 1.0.
-ECO1_DIR       = $(BUILD_DIR)/eco1
-ECO1_SOURCE    = $(ECO1_DIR)/source
-ECO1_NEW_FILES = rtl/sram_read_select.sv
-ECO1_FILES     = $(addprefix $(ECO1_SOURCE)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(ECO1_NEW_FILES))
-ECO1_ORFS_WORK = $(ECO1_DIR)/orfs
-ECO1_RESULTS   = $(ECO1_ORFS_WORK)/results/ihp-sg13g2/roscoff_chip/base
-ECO1_ORFS      = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-                 WORK_HOME=$(ECO1_ORFS_WORK) VERILOG_FILES="$(ECO1_FILES)"
-
-.PHONY: eco1_source eco1_synth
-
-# Patched copy of the RTL
-eco1_source:
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl $(ECO1_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < eco/read_select.patch
-
-# Test-mode read data of the seven wrappers against the specification's table
-.PHONY: eco1_read_test eco1_read_test_bad
-eco1_read_test: eco1_source
-	READ_TEST_DIR=$(ECO1_DIR)/read_test RTL_FILES="$(ECO1_FILES)" eco/read_select_test.sh
-
-# The same test on a copy with the two parity bits swapped must fail on
-# exactly those two bits of every wrapper.
-ECO1_BAD_DIR = $(ECO1_DIR)/read_test_bad
-eco1_read_test_bad: eco1_source
-	rm -rf $(ECO1_BAD_DIR)
-	mkdir -p $(ECO1_BAD_DIR)/source
-	cp -r $(ECO1_SOURCE)/rtl $(ECO1_BAD_DIR)/source/
-	sed -i -e 's|FUNCTIONAL_BIT = WORD_BITS / 2 - 1;|FUNCTIONAL_BIT = WORD_BITS / 2;|' \
-	       -e 's|BIST_BIT       = WORD_BITS / 2;|BIST_BIT       = WORD_BITS / 2 - 1;|' \
-	  $(ECO1_BAD_DIR)/source/rtl/sram_read_select.sv
-	if READ_TEST_DIR=$(ECO1_BAD_DIR)/run RTL_FILES="$(subst $(ECO1_SOURCE)/,$(ECO1_BAD_DIR)/source/,$(ECO1_FILES))" \
-	     eco/read_select_test.sh > $(ECO1_BAD_DIR)/test.log 2>&1; then \
-	  echo "eco1_read_test_bad FAIL: the test passed with the parity bits swapped"; exit 1; \
-	fi
-	grep '^READ_SELECT FAIL .* bit ' $(ECO1_BAD_DIR)/test.log
-	test "$$(grep -c '^READ_SELECT FAIL .* bit ' $(ECO1_BAD_DIR)/test.log)" = 14
-	test "$$(grep -cE '^READ_SELECT FAIL u_core\.(u_(acq|rxfb|txfb)[01] bit (15|16)|u_tb bit (31|32)):' \
-	  $(ECO1_BAD_DIR)/test.log)" = 14
-	echo "eco1_read_test_bad PASS: the test fails on the two swapped bits of every wrapper"
-
-# Synthesis of the patched RTL with the release's script. The read-select
-# modules stay levels of their own there; the flat copy is the reference
-# netlist of the ECO's sign-off, and the cells of each read-select instance
-# go to a list for the ECO stage.
-ECO1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $(foreach macro,RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
-                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
-               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-
-eco1_synth: eco1_source
-	rm -rf $(ECO1_ORFS_WORK)
-	$(ECO1_ORFS) synth
-	yosys -q -l $(ECO1_DIR)/flatten.log -p "\
-	  $(foreach lib,$(ECO1_LIBERTY),read_liberty -lib $(lib);) \
-	  read_verilog $(ECO1_RESULTS)/1_2_yosys.v; hierarchy -check -top roscoff_chip; \
-	  write_json $(ECO1_DIR)/synth_hierarchy.json; \
-	  flatten; opt_clean; write_verilog -noattr $(ECO1_DIR)/synth.v"
-	$(PYTHON) eco/read_select_cone.py $(ECO1_DIR)/synth_hierarchy.json $(ECO1_DIR)/read_select.tcl
-
-# The ECO stage on release 1.0's final database, written as the fill stage
-# of the ECO's own flow folder, then its final report and merged GDS
-ECO1_START ?= $(ORFS_RESULTS)/6_final.odb
-
-.PHONY: eco1_stage
-eco1_stage:
-	rm -rf $(ECO1_DIR)/stage
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
-	  ECO1_START_ODB=$(ECO1_START) ECO1_CONES=$(ECO1_DIR)/read_select.tcl ECO1_WORK=$(ECO1_DIR)/stage
-
-# Final report, merged GDS, then seal ring and fill as for release 1.0
-.PHONY: eco1 eco1_finish
-eco1_finish:
-	$(ECO1_ORFS) do-6_report
-	$(ECO1_ORFS) do-gds
-	mkdir -p $(ECO1_DIR)/gds
-	$(KIT_KLAYOUT) -r flow/gds_seal.py -rd input=$(ECO1_RESULTS)/6_1_merged.gds \
-	  -rd output=$(ECO1_DIR)/gds/sealed.gds -rd die="$(DIE_AREA)"
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-	  -rd output_file=$(ECO1_DIR)/gds/metal_fill.gds $(ECO1_DIR)/gds/sealed.gds
-	$(KIT_KLAYOUT) -r flow/gds_fill.py -rd input=$(ECO1_DIR)/gds/metal_fill.gds \
-	  -rd output=$(ECO1_RESULTS)/6_final.gds
-
-# The whole ECO from release 1.0's final database
-eco1:
-	$(MAKE) eco1_synth
-	$(MAKE) eco1_stage
-	$(MAKE) eco1_finish
-
-# ------------------------------------------------------------------------------
-# Checks of the ECO's build
-# ------------------------------------------------------------------------------
-
-ECO1_SIGNOFF = signoff run signoff/roscoff_eco1.toml
-
-.PHONY: eco1_check_layers eco1_overflow eco1_overflow_bad eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck eco1_signoff_run eco1_port_windows eco1_ir_map
-eco1_check_layers:
-	CHECK_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_splash -no_init tests/check_layers.tcl
-
-# Global-route overflow of the final placement, which the ECO's incremental
-# routing does not report
-ECO1_OVERFLOW_DIR ?= $(ECO1_DIR)/overflow
-eco1_overflow:
-	OVERFLOW_ODB=$(ECO1_RESULTS)/6_final.odb OVERFLOW_DIR=$(ECO1_OVERFLOW_DIR)/final \
-	  openroad -exit -no_splash -no_init eco/eco1_overflow.tcl
-
-# The same check with 80% of every layer's capacity taken away must fail on
-# the router's overflow. Two extra iterations stop the router within minutes.
-eco1_overflow_bad:
-	mkdir -p $(ECO1_OVERFLOW_DIR)
-	if OVERFLOW_ODB=$(ECO1_RESULTS)/6_final.odb OVERFLOW_DIR=$(ECO1_OVERFLOW_DIR)/bad \
-	     OVERFLOW_ADJUSTMENT=0.80 OVERFLOW_ITERATIONS=2 \
-	     openroad -exit -no_splash -no_init eco/eco1_overflow.tcl > $(ECO1_OVERFLOW_DIR)/bad.log 2>&1; then \
-	  echo "eco1_overflow_bad FAIL: the overflow check passed with 80% of every layer taken away"; exit 1; \
-	fi
-	grep -E '^OVERFLOW FAIL: [1-9][0-9]*$$' $(ECO1_OVERFLOW_DIR)/bad.log
-	echo "eco1_overflow_bad PASS: the overflow check fails on the router's overflow"
-
-# No flip-flop masked, and every SRAM address, data and enable pin observed
-# by a capture. The chains are those of release 1.0.
-eco1_scan_sim:
-	$(MAKE) scan_sim SCAN_ODB=$(ECO1_RESULTS)/6_final.odb SCAN_OUT=$(ECO1_DIR)/scan_final SCAN_SRAM=observe
-
-# The same check on a copy whose bypass no longer sees one SRAM pin must fail
-# on that pin.
-ECO1_CUT_PIN = u_core.u_acq0.u_macro/A_DIN[3]
-eco1_scan_cut:
-	if $(MAKE) scan_sim SCAN_ODB=$(ECO1_RESULTS)/6_final.odb SCAN_OUT=$(ECO1_DIR)/scan_cut SCAN_SRAM=observe \
-	     SCAN_CUT_PIN='$(ECO1_CUT_PIN)' > $(ECO1_DIR)/scan_cut.log 2>&1; then \
-	  echo "eco1_scan_cut FAIL: the scan simulation passed with $(ECO1_CUT_PIN) cut"; exit 1; \
-	fi
-	grep '^SCAN SRAM pin .* not observed' $(ECO1_DIR)/scan_cut.log
-	test "$$(grep -c '^SCAN SRAM pin .* not observed' $(ECO1_DIR)/scan_cut.log)" = 1
-	grep -qF 'SCAN SRAM pin $(ECO1_CUT_PIN) not observed' $(ECO1_DIR)/scan_cut.log
-	echo "eco1_scan_cut PASS: the scan simulation fails on $(ECO1_CUT_PIN) alone"
-
-eco1_clock_report:
-	$(MAKE) clock_report CLOCK_ODB=$(ECO1_RESULTS)/6_final.odb CLOCK_REPORT_DIR=$(ECO1_DIR)/clock_report
-
-eco1_xcheck:
-	XCHECK_DIR=$(ECO1_DIR)/xcheck RTL_FILES="$(ECO1_FILES)" tests/xcheck.sh
-
-eco1_signoff_run:
-	$(ECO1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/roscoff_eco1
-
-# Pad and tester windows of the hand-off, from the ECO's sign-off extraction
-eco1_port_windows:
-	$(MAKE) port_windows PORT_WINDOWS_ODB=$(ECO1_RESULTS)/6_final.odb \
-	  PORT_WINDOWS_PARASITICS=$(SIGNOFF_OUT)/roscoff_eco1/parasitics PORT_WINDOWS_DIR=$(ECO1_DIR)/port_windows
-
-eco1_ir_map:
-	$(MAKE) ir_map IR_DIR=$(SIGNOFF_OUT)/roscoff_eco1/ir IR_MAP=$(ECO1_DIR)/ir_map
-
-# Picture of the ECO's cells on the final layout
-.PHONY: eco1_image
-eco1_image:
-	IMAGE_ODB=$(ECO1_RESULTS)/6_final.odb IMAGE_FILE=$(ECO1_DIR)/eco1.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -no_init -gui eco/eco1_image.tcl

@@ -7,6 +7,11 @@ is release 1.1, built as a change to the routed database of release 1.0
 (run ``signoff-5``, commit 781e413), whose RTL, constraints and flow scripts
 stay as they are.
 
+Release 2.0 folds the bypass into the RTL (specification 8.1), so the ECO's
+patch, stage and sign-off configuration have left the main line. They are
+kept in the release 1.1 commit (0a7867d), from which ``make signoff`` builds
+release 1.0 and ECO 1 again. This document describes release 1.1.
+
 1 Function
 ==========
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# port_windows.tcl   Timing windows at the pads, modes func and shift
+# port_windows.tcl   Timing windows at the pads in every mode
 # ==============================================================================
 
 set script_file [file normalize [info script]]
@@ -86,8 +86,8 @@ set strobe_register u_core.u_sample_input.strobe_q
 if {[info exists ::env(PORT_WINDOWS_CORNER)]} {
   set corner [setting PORT_WINDOWS_CORNER]
   set mode   [setting PORT_WINDOWS_MODE]
-  if {$mode ni {func shift}} {
-    fail "no windows of mode $mode, only func and shift"
+  if {$mode ni {func bist shift}} {
+    fail "no windows of mode $mode, only func, bist and shift"
   }
   if {![dict exists $corner_views $corner]} {
     fail "no corner $corner, only [dict keys $corner_views]"
@@ -297,7 +297,7 @@ set run        [setting PORT_WINDOWS_RUN]
 set corners    [setting PORT_WINDOWS_CORNERS]
 set shift_corners [setting PORT_WINDOWS_SHIFT_CORNERS]
 
-foreach {mode mode_corners} [list func $corners shift $shift_corners] {
+foreach {mode mode_corners} [list func $corners bist $corners shift $shift_corners] {
   foreach corner $mode_corners {
     if {![dict exists $corner_titles $corner]} {
       fail "no corner $corner, only [dict keys $corner_titles]"
@@ -345,9 +345,12 @@ proc table {header rows} {
 set titles [lmap corner $corners { dict get $corner_titles $corner }]
 set shift_titles [lmap corner $shift_corners { dict get $corner_titles $corner }]
 
-set windows {}
-foreach {key - - ports window} $window_rows {
-  lappend windows [concat [list $ports $window] [lmap corner $corners { value func.window.$key $corner %.2f }] [list $run]]
+foreach mode {func bist} {
+  set windows($mode) {}
+  foreach {key - - ports window} $window_rows {
+    lappend windows($mode) [concat [list $ports $window] \
+      [lmap corner $corners { value $mode.window.$key $corner %.2f }] [list $run]]
+  }
 }
 set strobes {}
 foreach {key format label} $strobe_rows {
@@ -358,7 +361,7 @@ foreach {key - - - label} $shift_rows {
   lappend tester [concat [list $label] [lmap corner $shift_corners { value shift.window.$key $corner %.2f }] [list $run]]
 }
 set summary {}
-foreach mode {func shift} mode_corners [list $corners $shift_corners] {
+foreach mode {func bist shift} mode_corners [list $corners $corners $shift_corners] {
   foreach check {setup hold} {
     lappend summary [concat [list $mode $check] \
       [lmap corner $corners {
@@ -368,12 +371,16 @@ foreach mode {func shift} mode_corners [list $corners $shift_corners] {
 }
 
 set text [join [list \
-  "Pad timing windows of modes func and shift, written by flow/port_windows.tcl from the" \
-  "results in $work_dir." \
+  "Pad timing windows of modes func, bist and shift, written by flow/port_windows.tcl from" \
+  "the results in $work_dir." \
   "" \
   "Windows at the pads (integration notes 4.3), in ns" \
   "" \
-  [table [concat {Ports Window} $titles Run] $windows] \
+  [table [concat {Ports Window} $titles Run] $windows(func)] \
+  "" \
+  "Windows at the pads in mode bist (4.3), in ns" \
+  "" \
+  [table [concat {Ports Window} $titles Run] $windows(bist)] \
   "" \
   "Strobe capture (4.4), in ns" \
   "" \
