@@ -103,14 +103,45 @@ PLACED_ODB   = $(ORFS_RESULTS)/3_place.odb
 test:
 	$(MAKE) -j2 test_function test_layout
 
-# Testbench on the RTL, with coverage and mutants; the ECO's patch must
-# still apply to the RTL and give the test-mode read data of the table, and
-# the read-data test must fail on a copy with two taps swapped
-test_function: model_selftest eco1_source eco1_read_test eco1_read_test_bad
+# Testbench on the RTL, with coverage and mutants. The SRAM wrappers of the
+# RTL must give the test-mode read data of the table, and their test must fail
+# on a copy without a request tap. The ECO's patch must still apply to the RTL,
+# and its read-data test must fail with two taps swapped.
+test_function: model_selftest eco1_source eco1_read_test eco1_read_test_bad read_select_test read_select_test_bad
 	$(SIGNOFF) -j 6 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 model_selftest:
 	$(PYTHON) model/roscoff_model.py --selftest
+
+# Test-mode read data of the seven SRAM wrappers against the table
+READ_TEST_DIR     = $(BUILD_DIR)/read_test
+READ_TEST_BAD_DIR = $(BUILD_DIR)/read_test_bad
+READ_TEST_RTL     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: read_select_test read_select_test_bad
+read_select_test:
+	READ_TEST_DIR=$(READ_TEST_DIR) RTL_FILES="$(READ_TEST_RTL)" tests/read_select_test.sh
+
+# A copy without the functional request in its parity must fail on exactly
+# that bit of every wrapper, 15 of the 1024x32 and 31 of the 256x64.
+read_select_test_bad:
+	rm -rf $(READ_TEST_BAD_DIR)
+	mkdir -p $(READ_TEST_BAD_DIR)/source
+	cp -r rtl $(READ_TEST_BAD_DIR)/source/
+	sed -i 's/functional_parity = ^{men_request, macro_men,/functional_parity = ^{macro_men,/' \
+	  $(READ_TEST_BAD_DIR)/source/rtl/sram_read_select.sv
+	! cmp -s rtl/sram_read_select.sv $(READ_TEST_BAD_DIR)/source/rtl/sram_read_select.sv
+	if READ_TEST_DIR=$(READ_TEST_BAD_DIR)/run RTL_FILES="$(addprefix $(READ_TEST_BAD_DIR)/source/,$(READ_TEST_RTL))" \
+	     tests/read_select_test.sh > $(READ_TEST_BAD_DIR)/test.log 2>&1; then \
+	  echo "read_select_test_bad FAIL: the test passed without the request tap"; exit 1; \
+	fi
+	grep '^READ_SELECT FAIL' $(READ_TEST_BAD_DIR)/test.log
+	test "$$(grep -c '^READ_SELECT FAIL' $(READ_TEST_BAD_DIR)/test.log)" = 8
+	test "$$(grep -cE '^READ_SELECT FAIL u_core\.(u_(acq|rxfb|txfb)[01] bit 15|u_tb bit 31): ' \
+	  $(READ_TEST_BAD_DIR)/test.log)" = 7
+	test "$$(grep -cE '^READ_SELECT u_core\.u_[a-z0-9]+: ' $(READ_TEST_BAD_DIR)/test.log)" = 7
+	test "$$(grep '^READ_SELECT ' $(READ_TEST_BAD_DIR)/test.log | tail -1)" = "READ_SELECT FAIL: 7 errors"
+	echo "read_select_test_bad PASS: the test fails on the request's parity bit of every wrapper and nowhere else"
 
 # Flow through placement, the floorplan and scan targets, and the constraints
 # of every mode on the placed database
