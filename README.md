@@ -163,8 +163,7 @@ windows `make eco1_port_windows` measures on the ECO's database in every
 | `tests/` | Generated test inputs (`cases/`), the floorplan check, the scan shift and four-state simulations |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| `eco/` | ECO 1: the RTL patch, the cone list script, the ECO stage and its picture script |
-| `signoff/` | Sign-off configurations of releases 1.0 and 1.1 and the specification's locked limits |
+| `signoff/` | Sign-off configuration, open items and the specification's locked limits |
 | `doc/` | Specification, interface and design review |
 | `runs/` | Table of runs, run records and the layout picture |
 
@@ -172,47 +171,40 @@ windows `make eco1_port_windows` measures on the ECO's database in every
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off; OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`); Verilator; Icarus Verilog; KLayout; GNU patch; Python 3 with NumPy; and the
+`read_slang`); Verilator; Icarus Verilog; KLayout; Python 3 with NumPy; and the
 IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Building and testing
 
 The test command is `make test`. It runs two halves side by side. One runs the
-model's self-test and `signoff run signoff/roscoff.toml --only
-lock,design,bench,coverage,mutants`. The other runs the flow through placement, then
-`tests/check_floorplan.tcl` on the placed database (utilization, macro places
-and orientations, halos, pad sides and order, routing layers, chains, supplies
-and legal placement) and `signoff run --early` on it. The function half also applies the ECO's
-patch to a copy of the RTL and runs `eco1_read_test`, which compares each
-SRAM wrapper's test-mode read data with the table of specification 8.1 on
-random pin values, and `eco1_read_test_bad`, which must see that test fail
-with two taps swapped. A clean clone takes about 15 minutes.
+model's self-test, the test-mode read table of the seven SRAM wrappers on the
+RTL (`read_select_test`, 3,248 forced vectors, and `read_select_test_bad`,
+which must see that test fail on a copy without the functional request tap)
+and `signoff run signoff/roscoff.toml --only
+lock,design,bench,coverage,mutants`. The other runs the flow through
+placement, then `tests/check_floorplan.tcl` on the placed database
+(utilization, macro places and orientations, halos, pad sides and order,
+routing layers, chains, supplies and legal placement) and `signoff run
+--early` on it.
 
 Other targets are `make place` (the placed database under `build/`),
 `make place_image`, `make scan_sim` (shift and capture through the four chains
 on the placed netlist) and `make xcheck` (a four-state simulation in which no
 control output is unknown after reset).
 
-`make signoff` builds everything from the checkout. First release 1.0: the
-flow to the final database (with the timing ECO after detailed routing) and
-`make gds` (seal ring, the kit's TopMetal fill and the project's Activ,
-GatPoly and Metal1-5 fill). Then two branches run side by side. The release
-1.0 branch runs the project's checks (`check_floorplan`, `check_layers`, the
-scan simulation on the final netlist, `clock_report` for insertion delay and
-skew in every mode at the slow and fast corners, `xcheck`), `signoff run
-signoff/roscoff.toml` and `make ir_map`. The ECO branch builds ECO 1 (`make
-eco1`: the patched RTL, its synthesis, the ECO stage on the release's
-database, the final report and the sealed and filled GDS), then
-`eco1_check_layers`, the global-route overflow of the final placement
-(`eco1_overflow`) and the same check seen to fail on the router's overflow
-with 80% of every layer's capacity taken away (`eco1_overflow_bad`), the scan simulation with no flip-flop masked and every
-SRAM pin observed (`eco1_scan_sim`), the same check seen to fail with one
-pin cut (`eco1_scan_cut`), `eco1_clock_report`, `eco1_xcheck` on the patched
-RTL, `signoff run signoff/roscoff_eco1.toml`, the pad and tester windows
-on the ECO's database with that run's extraction (`eco1_port_windows`,
-`PORT_WINDOWS_RUN` names the run in its tables), `eco1_ir_map`, `eco1_image`,
-`make views` and `make views_check`. It lists each step's result in
-`build/signoff/summary.txt` and fails if any step failed. Run `signoff-7`
-took 3 hours 36 minutes on 15 cores from a clean clone: 84 minutes for
-release 1.0's flow and GDS, then 132 for both branches. With `SIGNOFF_FLAGS=--record` both sign-off
-runs write their figures to `runs/signoff.csv`.
+`make signoff` builds everything from the checkout: the flow to the final
+database (with the timing ECO after detailed routing) and `make gds` (seal
+ring, the kit's TopMetal fill and the project's Activ, GatPoly and Metal1-5
+fill). Then two groups of steps run side by side. One runs `signoff run
+signoff/roscoff.toml` and the steps that read its extraction: the clock slew
+at every tree pin at each corner and mode, the pad and tester windows of
+every mode (`port_windows`, `PORT_WINDOWS_RUN` names the run in its tables),
+the IR maps and the hand-off views. The other runs the project's own checks
+of the build: floorplan and spare cells, signal layers, the scan simulation
+on the final netlist with every SRAM pin and enable request observed and its
+one-cut failure, clock insertion and skew in every mode at the slow and fast
+corners, the four-state reset check, and the proof of the RTL against
+release 1.0's with `test_mode` and `scan_en` low. It lists each step's result
+in `build/signoff/summary.txt` and fails if any step failed. With
+`SIGNOFF_FLAGS=--record` the sign-off run writes its figures to
+`runs/signoff.csv`. Release 2.0 has not been through `make signoff` yet.
