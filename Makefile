@@ -62,10 +62,37 @@ $(ORFS_RESULTS)/6_1_merged.gds:
 # Placement checks and picture
 # ------------------------------------------------------------------------------
 
-.PHONY: check_floorplan place_image
+.PHONY: check_floorplan check_floorplan_bad place_image
 check_floorplan: $(ORFS_RESULTS)/3_place.odb
 	CHECK_ODB=$< CHECK_CHAINS=$(ORFS_RESULTS)/scan_chains.txt CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	  openroad -exit -no_splash -no_init tests/check_floorplan.tcl
+
+# The same check on a copy with the spare group nearest the core centre
+# removed and a spare flip-flop of the next group clocked from a scan
+# flip-flop's clock net must fail on exactly the spare rules that see these
+# faults: the grid, the reach, the ties and the clocks.
+FLOORPLAN_BAD = $(BUILD_DIR)/check_floorplan_bad
+check_floorplan_bad: $(ORFS_RESULTS)/3_place.odb
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	FAULT_ODB=$< FAULT_OUT=$(FLOORPLAN_BAD)/3_place.odb \
+	  openroad -exit -no_splash -no_init tests/spare_faults.tcl > $(FLOORPLAN_BAD)/faults.log 2>&1
+	grep '^SPARE FAULT' $(FLOORPLAN_BAD)/faults.log
+	if CHECK_ODB=$(FLOORPLAN_BAD)/3_place.odb CHECK_CHAINS=$(ORFS_RESULTS)/scan_chains.txt \
+	     CHECK_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_splash -no_init tests/check_floorplan.tcl \
+	     > $(FLOORPLAN_BAD)/check.log 2>&1; then \
+	  echo "check_floorplan_bad FAIL: the check passed with two spare faults"; exit 1; \
+	fi
+	grep '^FAIL spare ' $(FLOORPLAN_BAD)/check.log
+	removed=$$(sed -n 's/^SPARE FAULT removed //p' $(FLOORPLAN_BAD)/faults.log); \
+	clocked=$$(sed -n 's/^SPARE FAULT clocked \([^ ]*\) .*/\1/p' $(FLOORPLAN_BAD)/faults.log); \
+	grep -qE "^FAIL spare groups: 1 of [0-9]+ grid tiles have no group \($$removed\)$$" $(FLOORPLAN_BAD)/check.log && \
+	grep -qE "^FAIL spare reach: " $(FLOORPLAN_BAD)/check.log && \
+	grep -qF "FAIL spare inputs: 1 not on a tie net of their own group ($$clocked)" $(FLOORPLAN_BAD)/check.log && \
+	grep -qF "FAIL spare clocks: 1 spare pins on clock nets ($$clocked on " $(FLOORPLAN_BAD)/check.log && \
+	test "$$(grep -c '^FAIL spare ' $(FLOORPLAN_BAD)/check.log)" = 4 || \
+	  { echo "check_floorplan_bad FAIL: the check did not fail on exactly the four spare rules"; exit 1; }
+	echo "check_floorplan_bad PASS: the check fails on the removed group, its reach and the clocked spare flip-flop"
 
 place_image: $(BUILD_DIR)/place.png
 
@@ -112,10 +139,11 @@ test_function: model_selftest eco1_source eco1_read_test eco1_read_test_bad
 model_selftest:
 	$(PYTHON) model/roscoff_model.py --selftest
 
-# Flow through placement, the floorplan and scan targets, and the constraints
-# of every mode on the placed database
+# Flow through placement, the floorplan and scan targets with the spare
+# rules' bad copy, and the constraints of every mode on the placed database
 test_layout: $(PLACED_ODB)
 	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_bad
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
 # ------------------------------------------------------------------------------
@@ -154,7 +182,7 @@ xcheck:
 # target fails at the end if any step failed, and build/signoff/summary.txt
 # lists them.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
+SIGNOFF_STEPS = check_floorplan check_floorplan_bad check_layers scan_sim_final clock_report xcheck signoff_run ir_map
 ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_overflow eco1_overflow_bad eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
                      eco1_signoff_run eco1_port_windows eco1_ir_map eco1_image views views_check
 

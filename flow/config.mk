@@ -97,6 +97,13 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 export MACRO_HALO = 20
 
+# Spare cell groups (flow/spare_cells.tcl), placed when the rows are cut: one
+# in each tile of about 200 um each way whose free rows cover a quarter of
+# it, and one more in a tile whose rows lie beyond SPARE_REACH um of them.
+export SPARE_PITCH    = 200
+export SPARE_MIN_ROWS = 0.25
+export SPARE_REACH    = 150
+
 # Wire parasitics fitted to the extraction of run signoff-1
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 

@@ -140,6 +140,29 @@ foreach inst [$block getInsts] {
                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
+# A strap over a spare group would take the Metal4 and the via landings
+# that a later metal-only change needs at the group's pins, so each group's
+# box, widened by spare_clearance, is kept out like an SRAM.
+set spare_clearance [expr {round(5.0 * $dbu)}]
+array unset spare_box
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+_\d+)_} [$inst getName] - group]} { continue }
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[info exists spare_box($group)]} {
+    lassign $spare_box($group) x1 y1 x2 y2
+    set corners [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+  set spare_box($group) $corners
+}
+foreach group [array names spare_box] {
+  lassign $spare_box($group) x1 y1 x2 y2
+  lappend keepouts [list [expr {$x1 - $spare_clearance}] [expr {$y1 - $spare_clearance}] \
+                         [expr {$x2 + $spare_clearance}] [expr {$y2 + $spare_clearance}]]
+}
+utl::info PDN 914 "Hot-spot straps keep out of [array size spare_box] spare groups"
+
 # Spans of y1..y2 at x that stay out of every keep-out
 proc open_spans {x half y1 y2 keepouts} {
   set spans [list [list $y1 $y2]]

@@ -109,6 +109,10 @@ foreach iterm [[pad_net $block clk p2c] getITerms] {
 set main_flops {}
 set other_flops {}
 foreach inst [$block getInsts] {
+  # Spare flip-flops never join a chain
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set data_pin [$inst findITerm SCD]
   if {$data_pin ne "NULL" && [$data_pin getNet] eq "NULL"} {
     lassign [$inst getLocation] x y

@@ -56,7 +56,9 @@ proc config_value {name} {
 
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 set macros     {}
+set spares     {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -66,9 +68,14 @@ foreach inst [$block getInsts] {
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    lappend spares $inst
+  }
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set logic_utilization [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
 
 set row_area 0.0
 foreach row [$block getRows] {
@@ -78,8 +85,10 @@ foreach row [$block getRows] {
 set density [expr {100.0 * $cell_area / $row_area}]
 
 puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
+puts [format "spare cells %d, %.0f um2, counted in the cells above" [llength $spares] $spare_area]
 puts [format "utilization %.1f%% (target 52%% from the RTL freeze), cells over free rows %.1f%%" \
         $utilization $density]
+puts [format "utilization without the spare cells %.2f%%, with them %.2f%%" $logic_utilization $utilization]
 # The outline of the RTL freeze gives 52% on the frozen netlist; a point
 # either way allows for the repair buffers of a new placement.
 if {$utilization < 51.0 || $utilization > 53.0} {
@@ -572,6 +581,306 @@ if {$enabled != [llength $scan_flops]} {
   fail "$enabled of [llength $scan_flops] scan enables reach the scan_en pad"
 } else {
   pass "scan_en drives every scan enable"
+}
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+set spare_kinds {
+  dfrbp_0 sg13g2_dfrbp_1  dfrbp_1 sg13g2_dfrbp_1  nand2_0 sg13g2_nand2_1  nand2_1 sg13g2_nand2_1
+  nor2_0  sg13g2_nor2_1   nor2_1  sg13g2_nor2_1   inv_0   sg13g2_inv_1    inv_1   sg13g2_inv_1
+  a21oi_0 sg13g2_a21oi_1  mux2_0  sg13g2_mux2_1   xor2_0  sg13g2_xor2_1
+  tielo   sg13g2_tielo    tiehi   sg13g2_tiehi
+}
+
+# Groups by name, spare_<column>_<row>_<cell>, with their boxes
+set misnamed {}
+foreach inst $spares {
+  if {![regexp {^(spare_(\d+)_(\d+))_(\w+)$} [$inst getName] - group column row kind] ||
+      ![dict exists $spare_kinds $kind]} {
+    lappend misnamed [$inst getName]
+    continue
+  }
+  dict lappend spare_groups $group [list $kind $inst]
+  set box [$inst getBBox]
+  if {![info exists group_box($group)]} {
+    set group_box($group) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $group_box($group) x1 y1 x2 y2
+  set group_box($group) [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                              [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+if {![info exists spare_groups]} {
+  set spare_groups [dict create]
+}
+if {[llength $misnamed] > 0} {
+  fail "[llength $misnamed] spare instances outside the group names ([join [lrange $misnamed 0 3] {, }])"
+}
+
+# ------------------------------------------------------------------------------
+# Grid
+# ------------------------------------------------------------------------------
+
+# Every tile of the grid whose free rows, less the placement blockages,
+# cover SPARE_MIN_ROWS of it holds its group. Other tiles may hold one where
+# their rows are beyond the reach of the grid's groups.
+set spare_pitch [expr {[config_value SPARE_PITCH] * $dbu}]
+set min_rows    [config_value SPARE_MIN_ROWS]
+set reach       [config_value SPARE_REACH]
+set columns     [expr {max(1, round([$core dx] / double($spare_pitch)))}]
+set grid_rows   [expr {max(1, round([$core dy] / double($spare_pitch)))}]
+set tile_dx     [expr {[$core dx] / double($columns)}]
+set tile_dy     [expr {[$core dy] / double($grid_rows)}]
+
+proc free_row_area {x1 y1 x2 y2} {
+  global block
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$middle < $y1 || $middle >= $y2} {
+      continue
+    }
+    set spans [list [list [expr {max([$box xMin], $x1)}] [expr {min([$box xMax], $x2)}]]]
+    foreach blockage [$block getBlockages] {
+      set cut [$blockage getBBox]
+      if {[$cut yMin] >= [$box yMax] || [$cut yMax] <= [$box yMin]} {
+        continue
+      }
+      set next {}
+      foreach span $spans {
+        lassign $span s1 s2
+        if {$s2 <= [$cut xMin] || $s1 >= [$cut xMax]} {
+          lappend next $span
+          continue
+        }
+        if {$s1 < [$cut xMin]} { lappend next [list $s1 [$cut xMin]] }
+        if {$s2 > [$cut xMax]} { lappend next [list [$cut xMax] $s2] }
+      }
+      set spans $next
+    }
+    foreach span $spans {
+      set area [expr {$area + max(0, [lindex $span 1] - [lindex $span 0]) * double([$box dy])}]
+    }
+  }
+  return $area
+}
+
+set grid_tiles {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    set x1 [expr {[$core xMin] + round($column * $tile_dx)}]
+    set y1 [expr {[$core yMin] + round($row * $tile_dy)}]
+    set x2 [expr {[$core xMin] + round(($column + 1) * $tile_dx)}]
+    set y2 [expr {[$core yMin] + round(($row + 1) * $tile_dy)}]
+    if {[free_row_area $x1 $y1 $x2 $y2] >= $min_rows * ($x2 - $x1) * double($y2 - $y1)} {
+      lappend grid_tiles spare_${column}_$row
+    }
+  }
+}
+set missing {}
+foreach tile $grid_tiles {
+  if {![dict exists $spare_groups $tile]} {
+    lappend missing $tile
+  }
+}
+set extra [expr {[dict size $spare_groups] - [llength $grid_tiles] + [llength $missing]}]
+puts [format "spare grid %d by %d tiles of %.1f by %.1f um, %d tiles with %s of their rows free" \
+        $columns $grid_rows [um $tile_dx] [um $tile_dy] [llength $grid_tiles] $min_rows]
+if {[llength $missing] > 0} {
+  fail "spare groups: [llength $missing] of [llength $grid_tiles] grid tiles have no group ([join [lrange $missing 0 3] {, }])"
+} else {
+  pass "spare groups: [dict size $spare_groups], one in each of the [llength $grid_tiles] grid tiles and $extra for rows beyond their reach"
+}
+
+# ------------------------------------------------------------------------------
+# Contents, placement and hands off
+# ------------------------------------------------------------------------------
+
+set incomplete {}
+dict for {group members} $spare_groups {
+  set kinds {}
+  foreach member $members {
+    lassign $member kind inst
+    if {[[$inst getMaster] getName] eq [dict get $spare_kinds $kind]} {
+      lappend kinds $kind
+    }
+  }
+  if {[lsort $kinds] ne [lsort [dict keys $spare_kinds]]} {
+    lappend incomplete $group
+  }
+}
+if {[llength $incomplete] > 0} {
+  fail "spare groups: [llength $incomplete] lack cells of [dict size $spare_kinds] or have other masters ([join [lrange $incomplete 0 3] {, }])"
+} else {
+  pass "spare groups: each holds its [dict size $spare_kinds] cells"
+}
+
+set loose {}
+foreach inst $spares {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![$inst isDoNotTouch]} {
+    lappend loose "[$inst getName] [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? {} : { touchable}}]"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]] && ![$net isDoNotTouch]} {
+    lappend loose "net [$net getName] touchable"
+  }
+}
+if {[llength $loose] > 0} {
+  fail "spare cells: [llength $loose] not fixed and dont_touch ([join [lrange $loose 0 3] {, }])"
+} else {
+  pass "spare cells: all [llength $spares] fixed and dont_touch, with their nets"
+}
+
+# ------------------------------------------------------------------------------
+# Ties, open outputs, chains and clocks
+# ------------------------------------------------------------------------------
+
+# A clock net is any net at a clock pin of a cell that is no spare.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach pin {CLK GCLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set clock_net([[$iterm getNet] getName]) 1
+    }
+  }
+}
+
+set untied {}
+set driven {}
+set clocked {}
+foreach inst $spares {
+  if {![regexp {^(spare_\d+_\d+)_} [$inst getName] - group]} {
+    continue
+  }
+  set tie_pins [list [$block findITerm ${group}_tielo/L_LO] [$block findITerm ${group}_tiehi/L_HI]]
+  foreach iterm [$inst getITerms] {
+    set net  [$iterm getNet]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [info exists clock_net([$net getName])])} {
+      lappend clocked "$name on [$net getName]"
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$iterm ni $tie_pins && $net ne "NULL"} {
+        lappend driven "$name drives [$net getName]"
+      }
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set tied 1
+      foreach other [$net getITerms] {
+        set own [string match ${group}_* [[$other getInst] getName]]
+        if {!$own || ([$other isOutputSignal] && $other ni $tie_pins)} {
+          set tied 0
+        }
+      }
+    }
+    if {!$tied} {
+      lappend untied $name
+    }
+  }
+}
+if {[llength $untied] > 0} {
+  fail "spare inputs: [llength $untied] not on a tie net of their own group ([join [lrange $untied 0 3] {, }])"
+} else {
+  pass "spare inputs: every one on a tie net of its own group"
+}
+if {[llength $driven] > 0} {
+  fail "spare outputs: [llength $driven] connected ([join [lrange $driven 0 3] {, }])"
+} else {
+  pass "spare outputs: every one open but the ties'"
+}
+if {[llength $clocked] > 0} {
+  fail "spare clocks: [llength $clocked] spare pins on clock nets ([join [lrange $clocked 0 3] {, }])"
+} else {
+  pass "spare clocks: no spare pin on a clock net"
+}
+
+set chained {}
+foreach chain [array names listed_chain] {
+  foreach name $listed_chain($chain) {
+    if {[string match spare_* $name]} {
+      lappend chained "$name on chain $chain"
+    }
+  }
+}
+if {[llength $chained] > 0} {
+  fail "spare chains: [llength $chained] spare flip-flops on scan chains ([join [lrange $chained 0 3] {, }])"
+} else {
+  pass "spare chains: no spare flip-flop in $::env(CHECK_CHAINS)"
+}
+
+# ------------------------------------------------------------------------------
+# Reach and straps
+# ------------------------------------------------------------------------------
+
+# Distance from the middle of every other placed cell to the nearest group
+# middle
+set centres {}
+foreach group [dict keys $spare_groups] {
+  lassign $group_box($group) x1 y1 x2 y2
+  lappend centres [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+set farthest 0.0
+set farthest_cell ""
+if {[llength $centres] > 0} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest 1e12
+    foreach centre $centres {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+}
+puts [format "spare reach: farthest cell %.1f um from a group (%s)" [um $farthest] $farthest_cell]
+if {[llength $centres] == 0 || [um $farthest] > $reach} {
+  fail [format "spare reach: %.1f um over %s um, or no group" [um $farthest] $reach]
+} else {
+  pass [format "spare reach: every placed cell within %.1f um of a group, limit %s um" [um $farthest] $reach]
+}
+
+# The hot-spot straps are the Metal4 supply wires in the core.
+set covered {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal4"} {
+        continue
+      }
+      foreach group [dict keys $spare_groups] {
+        if {[overlaps $wire $group_box($group)] && $group ni $covered} {
+          lappend covered $group
+        }
+      }
+    }
+  }
+}
+if {[llength $covered] > 0} {
+  fail "spare straps: Metal4 supply straps over [llength $covered] spare groups ([join [lrange $covered 0 3] {, }])"
+} else {
+  pass "spare straps: no Metal4 supply strap over a spare group"
 }
 
 # ==============================================================================
