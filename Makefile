@@ -62,10 +62,37 @@ $(ORFS_RESULTS)/6_1_merged.gds:
 # Placement checks and picture
 # ------------------------------------------------------------------------------
 
-.PHONY: check_floorplan place_image
+.PHONY: check_floorplan check_floorplan_bad place_image
 check_floorplan: $(ORFS_RESULTS)/3_place.odb
 	CHECK_ODB=$< CHECK_CHAINS=$(ORFS_RESULTS)/scan_chains.txt CHECK_CONFIG=$(CURDIR)/flow/config.mk \
 	  openroad -exit -no_splash -no_init tests/check_floorplan.tcl
+
+# The same check on a copy with the spare group nearest the core centre
+# removed and a spare flip-flop of the next group clocked from a scan
+# flip-flop's clock net must fail on exactly the spare rules that see these
+# faults: the grid, the reach, the ties and the clocks.
+FLOORPLAN_BAD = $(BUILD_DIR)/check_floorplan_bad
+check_floorplan_bad: $(ORFS_RESULTS)/3_place.odb
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	FAULT_ODB=$< FAULT_OUT=$(FLOORPLAN_BAD)/3_place.odb \
+	  openroad -exit -no_splash -no_init tests/spare_faults.tcl > $(FLOORPLAN_BAD)/faults.log 2>&1
+	grep '^SPARE FAULT' $(FLOORPLAN_BAD)/faults.log
+	if CHECK_ODB=$(FLOORPLAN_BAD)/3_place.odb CHECK_CHAINS=$(ORFS_RESULTS)/scan_chains.txt \
+	     CHECK_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_splash -no_init tests/check_floorplan.tcl \
+	     > $(FLOORPLAN_BAD)/check.log 2>&1; then \
+	  echo "check_floorplan_bad FAIL: the check passed with two spare faults"; exit 1; \
+	fi
+	grep '^FAIL spare ' $(FLOORPLAN_BAD)/check.log
+	removed=$$(sed -n 's/^SPARE FAULT removed //p' $(FLOORPLAN_BAD)/faults.log); \
+	clocked=$$(sed -n 's/^SPARE FAULT clocked \([^ ]*\) .*/\1/p' $(FLOORPLAN_BAD)/faults.log); \
+	grep -qE "^FAIL spare groups: 1 of [0-9]+ grid tiles have no group \($$removed\)$$" $(FLOORPLAN_BAD)/check.log && \
+	grep -qE "^FAIL spare reach: " $(FLOORPLAN_BAD)/check.log && \
+	grep -qF "FAIL spare inputs: 1 not on a tie net of their own group ($$clocked)" $(FLOORPLAN_BAD)/check.log && \
+	grep -qF "FAIL spare clocks: 1 spare pins on clock nets ($$clocked on " $(FLOORPLAN_BAD)/check.log && \
+	test "$$(grep -c '^FAIL spare ' $(FLOORPLAN_BAD)/check.log)" = 4 || \
+	  { echo "check_floorplan_bad FAIL: the check did not fail on exactly the four spare rules"; exit 1; }
+	echo "check_floorplan_bad PASS: the check fails on the removed group, its reach and the clocked spare flip-flop"
 
 place_image: $(BUILD_DIR)/place.png
 
@@ -142,10 +169,11 @@ read_select_test_bad:
 	test "$$(grep '^READ_SELECT ' $(READ_TEST_BAD_DIR)/test.log | tail -1)" = "READ_SELECT FAIL: 7 errors"
 	echo "read_select_test_bad PASS: the test fails on the request's parity bit of every wrapper and nowhere else"
 
-# Flow through placement, the floorplan and scan targets, and the constraints
-# of every mode on the placed database
+# Flow through placement, the floorplan and scan targets with the spare
+# rules' bad copy, and the constraints of every mode on the placed database
 test_layout: $(PLACED_ODB)
 	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_bad
 	$(SIGNOFF) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
 # ------------------------------------------------------------------------------
