@@ -170,6 +170,47 @@ xcheck:
 	XCHECK_DIR=$(BUILD_DIR)/xcheck RTL_FILES="$(XCHECK_RTL)" tests/xcheck.sh
 
 # ------------------------------------------------------------------------------
+# Function against release 1.0
+# ------------------------------------------------------------------------------
+
+# Release commit of 1.0. Its RTL, taken from the clone's history, is the
+# reference of the proof, so a shallow clone cannot run these targets.
+RELEASE_1_0_COMMIT = 781e413
+RELEASE_EQUIV_DIR  = $(BUILD_DIR)/release_equiv
+RELEASE_EQUIV_BAD  = $(RELEASE_EQUIV_DIR)/bad
+
+.PHONY: release_equiv release_equiv_bad
+
+# The whole chip, flattened, with test_mode and scan_en held at 0
+release_equiv:
+	RELEASE_EQUIV_DIR=$(RELEASE_EQUIV_DIR)/proof RELEASE_EQUIV_COMMIT=$(RELEASE_1_0_COMMIT) \
+	  tests/release_equiv.sh
+
+# The same proof on a copy of the RTL whose 1024x32 wrapper no longer holds
+# the functional enable quiet around a BIST switch must fail on the A_MEN net
+# of each of the six wrappers.
+release_equiv_bad:
+	rm -rf $(RELEASE_EQUIV_BAD)
+	mkdir -p $(RELEASE_EQUIV_BAD)/source
+	cp -r rtl design.json $(RELEASE_EQUIV_BAD)/source/
+	sed -i 's|^\(  assign men_request *= men && !bist_enable_q\) && !quiet_q;|\1;|' \
+	  $(RELEASE_EQUIV_BAD)/source/rtl/sram_1024x32.sv
+	@if cmp -s rtl/sram_1024x32.sv $(RELEASE_EQUIV_BAD)/source/rtl/sram_1024x32.sv; then \
+	  echo "release_equiv_bad FAIL: the copy of sram_1024x32.sv was not changed"; exit 1; \
+	fi
+	@if RELEASE_EQUIV_DIR=$(RELEASE_EQUIV_BAD)/proof RELEASE_EQUIV_COMMIT=$(RELEASE_1_0_COMMIT) \
+	     RELEASE_EQUIV_REVISED=$(RELEASE_EQUIV_BAD)/source \
+	     tests/release_equiv.sh > $(RELEASE_EQUIV_BAD)/proof.log 2>&1; then \
+	  echo "release_equiv_bad FAIL: the proof passed without quiet_q in men_request"; exit 1; \
+	fi
+	grep '^RELEASE EQUIV' $(RELEASE_EQUIV_BAD)/proof.log
+	grep -q '^RELEASE EQUIV FAIL: [0-9]* of [0-9]* points unproved' $(RELEASE_EQUIV_BAD)/proof.log
+	test "$$(grep -c '^RELEASE EQUIV UNPROVED' $(RELEASE_EQUIV_BAD)/proof.log)" = 6
+	test "$$(grep -cE '^RELEASE EQUIV UNPROVED u_core\.u_(acq|rxfb|txfb)[01]\.macro_men$$' \
+	  $(RELEASE_EQUIV_BAD)/proof.log)" = 6
+	@echo "release_equiv_bad PASS: the proof fails on the A_MEN net of the six 1024x32 wrappers"
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
