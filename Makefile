@@ -24,6 +24,22 @@ ORFS         = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.m
 synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
+# The synthesis script's check that the netlist is flat must fail on a copy
+# that leaves the read selects as levels of their own.
+SYNTH_BAD_DIR = $(BUILD_DIR)/synth_flat_bad
+.PHONY: synth_flat_bad
+synth_flat_bad:
+	rm -rf $(SYNTH_BAD_DIR)
+	mkdir -p $(SYNTH_BAD_DIR)
+	sed '/^setattr -mod -unset keep_hierarchy sram_read_select\*$$/d' flow/synth.tcl > $(SYNTH_BAD_DIR)/synth.tcl
+	! grep -q 'unset keep_hierarchy sram_read_select' $(SYNTH_BAD_DIR)/synth.tcl
+	if $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_BAD_DIR)/orfs \
+	     SYNTH_SCRIPT=$(SYNTH_BAD_DIR)/synth.tcl synth > $(SYNTH_BAD_DIR)/synth.log 2>&1; then \
+	  echo "synth_flat_bad FAIL: synthesis passed with the read selects left hierarchical"; exit 1; \
+	fi
+	grep 'netlist not flat: .*sram_read_select' $(SYNTH_BAD_DIR)/synth.log
+	echo "synth_flat_bad PASS: synthesis fails on a netlist that is not flat"
+
 .PHONY: clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish:
 	$(ORFS) $@
@@ -154,7 +170,7 @@ xcheck:
 # target fails at the end if any step failed, and build/signoff/summary.txt
 # lists them.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final clock_report xcheck signoff_run ir_map
+SIGNOFF_STEPS = check_floorplan check_layers scan_sim_final scan_cut scan_cut_request clock_report xcheck signoff_run ir_map
 ECO1_SIGNOFF_STEPS = eco1 eco1_check_layers eco1_overflow eco1_overflow_bad eco1_scan_sim eco1_scan_cut eco1_clock_report eco1_xcheck \
                      eco1_signoff_run eco1_port_windows eco1_ir_map eco1_image views views_check
 
@@ -190,8 +206,42 @@ SIGNOFF_FLAGS ?=
 signoff_run:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/roscoff
 
+# Scan on the final netlist: no flip-flop masked, and every SRAM address,
+# data and enable pin and every enable request observed by a capture
+SCAN_FINAL_ODB ?= $(ORFS_RESULTS)/6_final.odb
 scan_sim_final:
-	$(MAKE) scan_sim SCAN_ODB=$(ORFS_RESULTS)/6_final.odb SCAN_OUT=$(BUILD_DIR)/scan_final
+	$(MAKE) scan_sim SCAN_ODB=$(SCAN_FINAL_ODB) SCAN_OUT=$(BUILD_DIR)/scan_final SCAN_SRAM=observe
+
+# The same check on a copy whose bypass no longer sees one SRAM pin must fail
+# on that pin alone.
+SCAN_CUT_PIN ?= u_core.u_acq0.u_macro/A_DIN[3]
+SCAN_CUT_DIR  = $(BUILD_DIR)/scan_cut
+.PHONY: scan_cut
+scan_cut:
+	mkdir -p $(SCAN_CUT_DIR)
+	if $(MAKE) scan_sim SCAN_ODB=$(SCAN_FINAL_ODB) SCAN_OUT=$(SCAN_CUT_DIR)/run SCAN_SRAM=observe \
+	     SCAN_CUT_PIN='$(SCAN_CUT_PIN)' > $(SCAN_CUT_DIR)/scan_cut.log 2>&1; then \
+	  echo "scan_cut FAIL: the scan simulation passed with $(SCAN_CUT_PIN) cut"; exit 1; \
+	fi
+	grep '^SCAN SRAM \(pin\|request\) .* not observed' $(SCAN_CUT_DIR)/scan_cut.log
+	test "$$(grep -c '^SCAN SRAM \(pin\|request\) .* not observed' $(SCAN_CUT_DIR)/scan_cut.log)" = 1
+	grep -qF 'SCAN SRAM pin $(SCAN_CUT_PIN) not observed' $(SCAN_CUT_DIR)/scan_cut.log
+	echo "scan_cut PASS: the scan simulation fails on $(SCAN_CUT_PIN) alone"
+
+# The same for an enable request whose read-select input is moved to a tie
+SCAN_CUT_REQUEST    ?= u_core.u_tb.bist_men_request
+SCAN_CUT_REQUEST_DIR = $(BUILD_DIR)/scan_cut_request
+.PHONY: scan_cut_request
+scan_cut_request:
+	mkdir -p $(SCAN_CUT_REQUEST_DIR)
+	if $(MAKE) scan_sim SCAN_ODB=$(SCAN_FINAL_ODB) SCAN_OUT=$(SCAN_CUT_REQUEST_DIR)/run SCAN_SRAM=observe \
+	     SCAN_CUT_REQUEST='$(SCAN_CUT_REQUEST)' > $(SCAN_CUT_REQUEST_DIR)/scan_cut.log 2>&1; then \
+	  echo "scan_cut_request FAIL: the scan simulation passed with $(SCAN_CUT_REQUEST) cut"; exit 1; \
+	fi
+	grep '^SCAN SRAM \(pin\|request\) .* not observed' $(SCAN_CUT_REQUEST_DIR)/scan_cut.log
+	test "$$(grep -c '^SCAN SRAM \(pin\|request\) .* not observed' $(SCAN_CUT_REQUEST_DIR)/scan_cut.log)" = 1
+	grep -qF 'SCAN SRAM request $(SCAN_CUT_REQUEST) not observed' $(SCAN_CUT_REQUEST_DIR)/scan_cut.log
+	echo "scan_cut_request PASS: the scan simulation fails on $(SCAN_CUT_REQUEST) alone"
 
 # Maps of the static drop on VDD and VSS from the pin voltages of the sign-off
 # check 'ir', at the typical corner's 1.2 V: one up to the 1.6% limit, one up

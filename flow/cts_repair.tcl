@@ -23,6 +23,11 @@ repair_design_helper
 # paid by delay cells here. HOLD_SLACK_MARGIN adds a little for routing.
 repair_timing_helper
 
+# Bypass taps onto the SRAM pin nets behind the hold delay cells. The pin
+# nets stay as they are from here on.
+set ::bypass_taps_freeze 1
+source [file join [file dirname [info script]] sram_bypass_taps.tcl]
+
 # Clock buffers are padded by two sites a side while they are legalized, so
 # that no two abut on one rail. Signoff-2 had a buf_16 and two buf_8 side by
 # side at the correlators, on the worst VSS rail of the chip.

@@ -145,6 +145,10 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   if {$hold_now < $::eco_hold_margin} {
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
   }
+
+  # Bypass taps onto the SRAM pin nets, routed below with the ECO's nets
+  source [file join [file dirname [info script]] sram_bypass_taps.tcl]
+
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

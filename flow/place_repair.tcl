@@ -15,6 +15,9 @@ repair_timing -setup -setup_margin 0.0 -verbose
 report_worst_slack -max
 report_tns
 
+# Bypass taps onto the SRAM pin nets behind the pin buffers
+source [file join [file dirname [info script]] sram_bypass_taps.tcl]
+
 # Buffers from repair join the supply nets by the grid's connection rules.
 global_connect
 

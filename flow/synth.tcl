@@ -10,6 +10,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
+# The read select of each SRAM wrapper stays a level of its own until its
+# cells are mapped, so that its gates read the nets at the macro pins and not
+# an equal function of the registers behind them. Every other level is
+# flattened.
+setattr -mod -unset keep_hierarchy *
+setattr -mod -set keep_hierarchy 1 sram_read_select*
+
 # The registers are marked keep before any optimisation, so that synthesis
 # does not merge equal registers into one flip-flop. Merged, a few
 # flip-flops served the shift strobes of all thirty correlators across the
@@ -53,6 +60,22 @@ opt_clean -purge
 hilomap -singleton \
     -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
     -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+# ------------------------------------------------------------------------------
+# Read-select cells into the flat netlist
+# ------------------------------------------------------------------------------
+
+# Public cell names survive flattening, so the flow finds the bypass cells
+# as u_core.u_<wrapper>.u_read_select.<cell>.
+yosys rename -enumerate -pattern _%_ sram_read_select*/t:*
+setattr -mod -unset keep_hierarchy sram_read_select*
+flatten
+opt_clean -purge
+
+set levels [tee -q -s result.string select -list-mod =* =A:blackbox %d =A:whitebox %d]
+if {[string trim $levels] ne $::env(DESIGN_NAME)} {
+  error "netlist not flat: [join $levels {, }]"
+}
 
 # ------------------------------------------------------------------------------
 # Reports and netlist

@@ -15,11 +15,80 @@ set block [ord::get_db_block]
 set observe [expr {[info exists ::env(SCAN_SRAM)] && $::env(SCAN_SRAM) eq "observe"}]
 
 # ------------------------------------------------------------------------------
-# Cut pin
+# Enable requests
 # ------------------------------------------------------------------------------
+
+# The functional and BIST enable requests ahead of the test_mode gate have
+# no macro pin. Each is found by its wrapper net, which must reach a cell of
+# the wrapper's read select through buffers only, and the net that the cell
+# reads is inverted. They are found before any cut.
+proc buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set requests {}
+set errors   0
+foreach macro [$block getInsts] {
+  if {!$observe || ![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set wrapper [regsub {\.[^.]+$} [$macro getName] ""]
+  foreach enable {men_request bist_men_request} {
+    set net [$block findNet $wrapper.$enable]
+    if {$net eq "NULL"} {
+      puts "SCAN FAIL: no net $wrapper.$enable"
+      incr errors
+      continue
+    }
+    set tapped {}
+    foreach tree_net [buffer_tree $net] {
+      foreach iterm [$tree_net getITerms] {
+        if {[$iterm isInputSignal] && [string match $wrapper.u_read_select.* [[$iterm getInst] getName]]} {
+          lappend tapped [$tree_net getName]
+        }
+      }
+    }
+    set tapped [lsort -unique $tapped]
+    if {[llength $tapped] != 1} {
+      puts "SCAN FAIL: $wrapper.$enable reaches the read select on [llength $tapped] nets, 1 expected"
+      incr errors
+      continue
+    }
+    lappend requests [list "$wrapper.$enable" [lindex $tapped 0]]
+  }
+}
+set requests [lsort -index 0 $requests]
+
+# ------------------------------------------------------------------------------
+# Cut pin or request
+# ------------------------------------------------------------------------------
+
+proc tie_low_net {} {
+  set block [ord::get_db_block]
+  set tie_net [$block findNet scan_cut_net]
+  if {$tie_net eq "NULL"} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_cut_tie]
+    set tie_net [odb::dbNet_create $block scan_cut_net]
+    [$tie findITerm L_LO] connect $tie_net
+  }
+  return $tie_net
+}
 
 # A bad input for the pin check: every load of the pin's net except the pin
 # itself moves to a tie-low net, so that nothing but the macro sees the pin.
+# The flow marks the pin nets dont_touch, which odb applies to connections.
 if {[info exists ::env(SCAN_CUT_PIN)] && $::env(SCAN_CUT_PIN) ne ""} {
   if {![regexp {^(.+)/([^/]+)$} $::env(SCAN_CUT_PIN) - cut_inst_name cut_pin_name]} {
     puts "SCAN FAIL: SCAN_CUT_PIN '$::env(SCAN_CUT_PIN)' is not INSTANCE/PIN"
@@ -32,9 +101,8 @@ if {[info exists ::env(SCAN_CUT_PIN)] && $::env(SCAN_CUT_PIN) ne ""} {
     exit 1
   }
   set cut_net [$cut_iterm getNet]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_cut_tie]
-  set tie_net [odb::dbNet_create $block scan_cut_net]
-  [$tie findITerm L_LO] connect $tie_net
+  $cut_net setDoNotTouch 0
+  set tie_net [tie_low_net]
   set moved 0
   foreach iterm [$cut_net getITerms] {
     if {$iterm ne $cut_iterm && [$iterm isInputSignal]} {
@@ -44,6 +112,33 @@ if {[info exists ::env(SCAN_CUT_PIN)] && $::env(SCAN_CUT_PIN) ne ""} {
     }
   }
   puts "SCAN cut [$cut_net getName] at $::env(SCAN_CUT_PIN): $moved loads moved to a tie-low net"
+}
+
+# The same for an enable request: its read-select inputs move to a tie-low
+# net, and the net that they read stays in the list.
+if {[info exists ::env(SCAN_CUT_REQUEST)] && $::env(SCAN_CUT_REQUEST) ne ""} {
+  set cut_net [$block findNet $::env(SCAN_CUT_REQUEST)]
+  if {$cut_net eq "NULL"} {
+    puts "SCAN FAIL: SCAN_CUT_REQUEST '$::env(SCAN_CUT_REQUEST)' is no net in the database"
+    exit 1
+  }
+  set tie_net [tie_low_net]
+  set moved 0
+  foreach tree_net [buffer_tree $cut_net] {
+    $tree_net setDoNotTouch 0
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal] && [string match *.u_read_select.* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $tie_net
+        incr moved
+      }
+    }
+  }
+  if {$moved == 0} {
+    puts "SCAN FAIL: SCAN_CUT_REQUEST '$::env(SCAN_CUT_REQUEST)' reaches no read-select cell"
+    exit 1
+  }
+  puts "SCAN cut $::env(SCAN_CUT_REQUEST): $moved read-select inputs moved to a tie-low net"
 }
 
 # ------------------------------------------------------------------------------
@@ -66,7 +161,6 @@ proc verilog_name {name} {
 
 set chain_file [open $::env(SCAN_CHAINS)]
 set chain -1
-set errors 0
 foreach line [split [read $chain_file] "\n"] {
   if {[regexp {^\s*#} $line] || [string trim $line] eq ""} {
     continue
@@ -173,6 +267,9 @@ while {[llength $frontier] > 0} {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[$inst findITerm SCD] ne "NULL"} {
       if {[[$iterm getMTerm] getName] eq "D"} {
         set sram_fed([$inst getName]) 1
@@ -298,9 +395,16 @@ foreach macro $macros {
   }
 }
 
+set pin_count [llength $pins]
+foreach entry $requests {
+  lappend pins [list [lindex $entry 0] [verilog_name [lindex $entry 1]]]
+}
+
 puts $include ""
-puts $include "// Address, data and enable pins of the SRAM macros, and their nets"
-puts $include "localparam int SRAM_PINS = [llength $pins];"
+puts $include "// Address, data and enable pins of the SRAM macros, then the enable"
+puts $include "// requests, and their nets"
+puts $include "localparam int SRAM_PINS = $pin_count;"
+puts $include "localparam int SRAM_REQUESTS = [llength $requests];"
 puts $include ""
 puts $include "function automatic string sram_pin_name(input int pin);"
 puts $include "  case (pin)"
@@ -344,4 +448,5 @@ if {$errors > 0} {
   exit 1
 }
 puts "SCAN SRAM input pins listed $listed on [llength $macros] macros, $unusable of them tied or unconnected, [array size request] read requests set"
+puts "SCAN SRAM enable requests listed [llength $requests] on [llength $macros] wrappers"
 puts "scan netlist and probes written for chains of $lengths flip-flops, [array size sram_fed] of them fed by SRAM outputs"

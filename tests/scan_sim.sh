@@ -142,13 +142,17 @@ fi
 pin_logs=()
 if [[ $sram == observe ]]; then
   listed=$(sed -n 's/^SCAN SRAM input pins listed \([0-9]*\) .*/\1/p' "$dir/netlist.log")
+  requests_listed=$(sed -n 's/^SCAN SRAM enable requests listed \([0-9]*\) .*/\1/p' "$dir/netlist.log")
   pins=$(sed -n 's/^localparam int SRAM_PINS = \([0-9]*\);$/\1/p' "$dir/scan_chains.svh")
+  requests=$(sed -n 's/^localparam int SRAM_REQUESTS = \([0-9]*\);$/\1/p' "$dir/scan_chains.svh")
   [[ -n $listed && $pins -gt 0 ]] || fail "no SRAM pin count in $dir/netlist.log and $dir/scan_chains.svh"
-  slices=$((pins < 3 ? pins : 3))
+  [[ -n $requests_listed && $requests -gt 0 ]] || fail "no enable request count in $dir/netlist.log and $dir/scan_chains.svh"
+  items=$((pins + requests))
+  slices=$((items < 3 ? items : 3))
   pin_jobs=()
   for ((slice = 0; slice < slices; slice++)); do
-    first=$((slice * pins / slices))
-    last=$(((slice + 1) * pins / slices - 1))
+    first=$((slice * items / slices))
+    last=$(((slice + 1) * items / slices - 1))
     timeout 1800 "$dir/obj/Vscan_tb" +verilator+seed+${seeds%% *} +verilator+rand+reset+2 \
       +first_pin=$first +last_pin=$last > "$dir/pins_$slice.log" 2>&1 &
     pin_jobs+=($!)
@@ -195,21 +199,30 @@ if [[ $sram == observe ]]; then
   done
   observed=0
   covered=0
+  requests_observed=0
+  requests_covered=0
   for log in "${pin_logs[@]}"; do
     grep -h "^SCAN SRAM pin .* not observed$" "$log"
+    grep -h "^SCAN SRAM request .* not observed$" "$log"
     grep -h "^SCAN ERROR" "$log"
     summary=$(sed -n 's/^SCAN SRAM pins [0-9]* to [0-9]* observed \([0-9]*\) of \([0-9]*\)$/\1 \2/p' "$log")
-    if [[ -z $summary ]]; then
-      miss "$(basename "$log" .log) ended without its pin count (see $log)"
+    request_summary=$(sed -n 's/^SCAN SRAM requests observed \([0-9]*\) of \([0-9]*\)$/\1 \2/p' "$log")
+    if [[ -z $summary || -z $request_summary ]]; then
+      miss "$(basename "$log" .log) ended without its pin and request counts (see $log)"
     else
       observed=$((observed + ${summary% *}))
       covered=$((covered + ${summary#* }))
+      requests_observed=$((requests_observed + ${request_summary% *}))
+      requests_covered=$((requests_covered + ${request_summary#* }))
     fi
     grep -q "^SCAN ERROR" "$log" && miss "$(basename "$log" .log) reports errors (see $log)"
   done
   echo "SCAN SRAM pins observed $observed of $listed"
+  echo "SCAN SRAM requests observed $requests_observed of $requests_listed"
   [[ $covered -eq $pins ]] || miss "pin slices covered $covered of $pins pins"
+  [[ $requests_covered -eq $requests ]] || miss "pin slices covered $requests_covered of $requests enable requests"
   [[ $observed -eq $listed ]] || miss "$((listed - observed)) SRAM pins not observed"
+  [[ $requests_observed -eq $requests_listed ]] || miss "$((requests_listed - requests_observed)) enable requests not observed"
 fi
 
 [[ $status -eq 0 ]] || exit 1

@@ -218,9 +218,13 @@ module scan_tb;
   // Each pin in turn: load and capture once as it is and once with the pin
   // inverted, and compare every flip-flop. Every pin gets its own reference,
   // because an inverted enable can start a macro access that changes the
-  // macro outputs for the captures after it.
+  // macro outputs for the captures after it. The enable requests follow the
+  // pins in the same numbering.
   task automatic check_sram_pins();
-    int observed = 0;
+    int observed          = 0;
+    int pins              = 0;
+    int requests          = 0;
+    int requests_observed = 0;
     for (int pin = first_pin; pin <= last_pin; pin++) begin
       load_pattern();
       capture_pattern(-1);
@@ -229,14 +233,26 @@ module scan_tb;
           reference[chain][j] = captured[chain][j];
       load_pattern();
       capture_pattern(pin);
-      if (captured_differences() > 0) begin
-        observed++;
+      if (pin < SRAM_PINS) begin
+        pins++;
+        if (captured_differences() > 0) begin
+          observed++;
+        end else begin
+          errors++;
+          $display("SCAN SRAM pin %s not observed", sram_pin_name(pin));
+        end
       end else begin
-        errors++;
-        $display("SCAN SRAM pin %s not observed", sram_pin_name(pin));
+        requests++;
+        if (captured_differences() > 0) begin
+          requests_observed++;
+        end else begin
+          errors++;
+          $display("SCAN SRAM request %s not observed", sram_pin_name(pin));
+        end
       end
     end
-    $display("SCAN SRAM pins %0d to %0d observed %0d of %0d", first_pin, last_pin, observed, last_pin - first_pin + 1);
+    $display("SCAN SRAM pins %0d to %0d observed %0d of %0d", first_pin, last_pin, observed, pins);
+    $display("SCAN SRAM requests observed %0d of %0d", requests_observed, requests);
   endtask
 `endif
 
@@ -256,8 +272,9 @@ module scan_tb;
     // Pin check of one slice instead of the main run
     if ($value$plusargs("first_pin=%d", first_pin) && $value$plusargs("last_pin=%d", last_pin)) begin
       spi_toggling = 1'b0;
-      if (first_pin < 0 || last_pin >= SRAM_PINS || first_pin > last_pin)
-        fail($sformatf("pins %0d to %0d out of range, %0d pins", first_pin, last_pin, SRAM_PINS));
+      if (first_pin < 0 || last_pin >= SRAM_PINS + SRAM_REQUESTS || first_pin > last_pin)
+        fail($sformatf("pins %0d to %0d out of range, %0d pins and %0d requests", first_pin, last_pin,
+                       SRAM_PINS, SRAM_REQUESTS));
       else
         check_sram_pins();
       if (errors == 0)
