@@ -129,8 +129,9 @@ proc bypass_taps {} {
   # Pins are grouped by wrapper and by the net at the head of their buffer
   # chain. A group holds several pins where one register drives them all,
   # such as the BIST background bit at every A_BIST_DIN pin of a macro.
-  set groups   [dict create]
-  set wrappers {}
+  set groups    [dict create]
+  set read_pins [dict create]
+  set wrappers  {}
   foreach macro [$block getInsts] {
     if {[[$macro getMaster] getType] ne "BLOCK"} {
       continue
@@ -151,11 +152,30 @@ proc bypass_taps {} {
       }
       lassign [bypass_xy $iterm] x y
       if {$y < $centre_y} {
-        set edge_y [expr {$y - $pin_offset - 2 * $row_height}]
+        set edge_y [expr {$y - $pin_offset - 4 * $row_height}]
       } else {
-        set edge_y [expr {$y + $pin_offset + $row_height}]
+        set edge_y [expr {$y + $pin_offset + 3 * $row_height}]
       }
       dict lappend groups [list $wrapper [[bypass_root $net] getName]] [list $iterm $x $edge_y]
+    }
+
+    # The select gates that read A_DOUT are the first cells behind those
+    # pins, so they go one row beyond the pin buffers, before the tree only.
+    # Left where global placement put them, the legalizer pushed some of them
+    # 60 um and more from their pins.
+    if {!$freeze} {
+      foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        lassign [bypass_xy $iterm] x y
+        if {$y < $centre_y} {
+          set edge_y [expr {$y - $pin_offset - 2 * $row_height}]
+        } else {
+          set edge_y [expr {$y + $pin_offset + $row_height}]
+        }
+        dict set read_pins $iterm [list $x $edge_y]
+      }
     }
   }
 
@@ -303,11 +323,13 @@ proc bypass_taps {} {
   # Bypass cells at the pin edge
   # ----------------------------------------------------------------------------
 
-  # Each cell that reads a pin net goes one row beyond the pin buffers, at the
-  # mean of the pins it reads, unless it stands there already. Detailed
+  # Each cell that reads a pin net goes three rows beyond the pin buffers, at
+  # the mean of the pins it reads, unless it stands there already. One row
+  # beyond, the legalizer pushed pin buffers and select gates up to 62 um from
+  # their pins, over the 60 um of the floorplan check. Detailed
   # placement then legalizes it. Once the pin nets are dont_touch, only a cell
   # whose tap moved here goes, so that routed cells stay where they are.
-  set edge_of [dict create]
+  set edge_of $read_pins
   dict for {key pins} $groups {
     foreach pin $pins {
       lassign $pin iterm x edge_y
@@ -323,6 +345,7 @@ proc bypass_taps {} {
       set xs {}
       set ys {}
       set frozen 0
+      set select_gate 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
           continue
@@ -331,6 +354,9 @@ proc bypass_taps {} {
           set frozen 1
         }
         foreach load [[$iterm getNet] getITerms] {
+          if {[dict exists $read_pins $load]} {
+            set select_gate 1
+          }
           if {[dict exists $edge_of $load]} {
             lassign [dict get $edge_of $load] x y
             lappend xs $x
@@ -344,7 +370,7 @@ proc bypass_taps {} {
       set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
       set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
       lassign [$inst getLocation] now_x now_y
-      if {abs($now_x - $x) + abs($now_y - $y) > $tolerance} {
+      if {abs($now_x - $x) + abs($now_y - $y) > $tolerance || $select_gate} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         dict incr placed $wrapper

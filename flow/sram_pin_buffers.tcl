@@ -98,3 +98,43 @@ foreach sram [$block getInsts] {
   }
 }
 utl::info FLW 60 "SRAM pin buffers: $outputs at outputs, $inputs at inputs"
+
+# ------------------------------------------------------------------------------
+# Read data behind the test-mode select
+# ------------------------------------------------------------------------------
+
+# The read select of each wrapper stands at the pin edge, and the gate that
+# passes A_DOUT drives the read register, which may stand hundreds of um
+# away. Such a gate gets a buffer beside it, which repair sizes for the wire,
+# as the pin buffers are. In a trial without it an a21oi_2 drove 720 um of
+# RXFB0 read data with 1.38 ns of slew and missed setup by 0.2 ns.
+set select_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *.u_read_select.* [$inst getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  lassign [pin_um $output] cell_x cell_y
+  set nearest 1e9
+  set leaves 0
+  foreach other [$net getITerms] {
+    if {$other eq $output || [string match *.u_read_select.* [[$other getInst] getName]]} {
+      continue
+    }
+    incr leaves
+    lassign [pin_um $other] x y
+    set nearest [expr {min($nearest, abs($x - $cell_x) + abs($y - $cell_y))}]
+  }
+  if {$leaves == 0 || $nearest <= $pin_reach} {
+    continue
+  }
+  set select_pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+  insert_buffer -buffer_cell $pin_buffer -net [get_nets -of_objects $select_pin] \
+    -buffer_name sram_read_buffer -net_name sram_read_net -location [list $cell_x $cell_y]
+  incr select_buffers
+}
+utl::info FLW 61 "SRAM read data: $select_buffers buffers behind the test-mode select"
