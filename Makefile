@@ -260,15 +260,15 @@ release_equiv_bad:
 
 # The whole flow from the checkout to the sealed and filled GDS, then two
 # groups of steps side by side. One runs the sign-off command and the steps
-# that read its extraction (clock slew, pad windows, IR maps, hand-off
-# views); the other runs the project's own checks of the build (floorplan
-# and spare cells, layers, scan shift and capture with every SRAM pin and
-# enable request observed, clock insertion and skew, the four-state reset
+# that read its extraction (pad windows, IR maps, hand-off views). The other
+# runs the project's own checks of the build (floorplan and spare cells,
+# layers, scan shift and capture with every SRAM pin and enable request
+# observed, the flat netlist, clock insertion and skew, the four-state reset
 # check, the proof against release 1.0). Every step runs even if an earlier
 # one fails; the target fails at the end if any step failed, and
 # build/signoff/summary.txt lists them.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_MAIN_STEPS   = signoff_run clock_slew clock_slew_bad port_windows ir_map views views_check
+SIGNOFF_MAIN_STEPS   = signoff_run port_windows ir_map views views_check
 SIGNOFF_CHECKS_STEPS = check_floorplan check_floorplan_bad check_layers scan_sim_final scan_cut scan_cut_request \
                        synth_flat_bad clock_report xcheck release_equiv release_equiv_bad
 

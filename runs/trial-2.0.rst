@@ -1,0 +1,138 @@
+.. ============================================================================
+.. trial-2.0.rst
+.. Release 2.0 trials through placement, clock tree and global route
+.. ============================================================================
+
+=======================
+Release 2.0 trials
+=======================
+
+The release 2.0 changes (specification 8.1, 10.2, 12.2 and 12.3) were first
+built in trials of their own and then together. Every trial below ran the
+flow of the named commit, or of that commit with the files named, on 4 or 8
+threads, so their figures are not repeatable to the last digit. None of them
+is the release run, and none ran the full sign-off command. Release 1.0's
+figures are those of run ``signoff-7`` and its logs.
+
+1 Bypass taps to the final database
+===================================
+
+The first trial took the RTL with the test bypass, the tap move and the
+request observation from synthesis to the final database (commit 611390f on
+54131bd, 4 threads). The flow moved 696 taps onto the macro pin nets after
+the pin buffers and 141 more behind the hold delay cells after the tree, and
+found none to move in the three rounds of the route ECO. The scan simulation
+on the final netlist observed every pin and every enable request::
+
+    SCAN SRAM pins observed 697 of 697
+    SCAN SRAM requests observed 14 of 14
+    scan_sim PASS
+
+With ACQ0 ``A_DIN[3]`` cut it named that pin alone, and with TB's BIST
+request cut that request alone. Setup missed at sign-off (``--only
+slack``)::
+
+    fail setup/func/slow_1p08V_125C: -0.19951 ns (at least 0),
+      u_core.u_rxfb0.u_macro/A_DOUT[2] to u_core.rxfb0_bist_dout[2]$_DFFE_PN0P_/D;
+      4 of 12357 endpoints miss, by 0.4788 ns in all
+
+The gate of the read select that passes ``A_DOUT`` (an ``a21oi_2``) stood at
+the pin edge and drove about 720 um of wire to RXFB0's read register with
+1.38 ns of slew. In release 1.0 a pin buffer stood there and was sized for
+that wire. Global routing had estimated +0.17 ns, and the route ECO sizes
+cells only, so the miss came first at extraction. Each select gate whose
+load lies beyond the pin reach now gets a buffer beside it, which repair
+sizes for the wire (``sram_pin_buffers.tcl``, 109 buffers in the trial of
+section 3).
+
+2 Spare cells through placement
+===============================
+
+The spare cells were placed on the same commit without the bypass changes
+(commit 8cf23f0, 4 threads). An 8 by 10 grid of 194.1 by 200.3 um tiles gave
+53 groups, and 12 more were needed so that every placed cell has a group
+within 150 um: 65 groups, 845 cells, 13,091 um2, against the plan's estimate
+of about 50 groups and 10,000 um2. The farthest cell stood 145.7 um from a
+group. The table below compares the placed design with and without them.
+
+============================  ===============  ===============
+Figure                        Without spares   With spares
+============================  ===============  ===============
+Utilization                   52.52%           52.94%
+Worst setup after placement   -1.133 ns        -1.168 ns
+Estimated wire                2,076,330 um     2,091,800 um
+Global placement overflow     230.98           237.58
+============================  ===============  ===============
+
+The worst placement path is a reset synchronizer with ideal clocks in both.
+The hot-spot straps are cut around 16 groups, 281 um of strap in all.
+
+3 All changes together
+======================
+
+Commit 8518376 (bypass, taps, spares, proof) was placed on 4 threads, and
+``check_floorplan`` failed on two pins::
+
+    FAIL u_core.u_acq1.u_macro: 1 of 123 signal pins without a cell within 60.0 um (A_BIST_EN 60 um)
+    FAIL u_core.u_txfb1.u_macro: 1 of 123 signal pins without a cell within 60.0 um (A_DOUT[15] 61 um)
+
+The tap move placed the bypass cells one row beyond the pin buffers, and the
+legalizer pushed pin buffers and select gates out of that crowded band. The
+bypass cells now go three rows beyond the pin buffers, and the select gates
+that read ``A_DOUT`` one row beyond, so that the first cell behind every
+pin stays at the pin. Three placements were needed: with the bypass cells
+three rows out one pin remained at 60 um (TXFB1 ``A_DOUT[16]``), and the
+select gates were then placed whatever their distance. The last one passed
+(commit bf9ed79)::
+
+    utilization without the spare cells 52.55%, with them 52.97%
+    pass utilization within 51% to 53%
+    CHECK PASS
+
+Its tree and global route with release 1.0's tree script gave these figures
+(placement estimate at the tree, the flow's estimate at global route).
+
+========================  ==================  ====================
+Figure                    Release 1.0 (r7)    Bypass and spares
+========================  ==================  ====================
+Setup after the tree      +0.14 ns            +0.19 ns
+Hold after the tree       +0.09 ns            +0.10 ns
+Setup at global route     +0.29 ns            +0.15 ns
+Global-route overflow     0                   0
+Global-route wire         3.247 m             3.381 m
+========================  ==================  ====================
+
+The utilization of 52.97% stands 0.03 points under the check's upper bound
+of 53%, so any growth of the cells before the tree fails the check.
+
+4 Clock tree
+============
+
+The tree script's new rules ran in trials of their own on the placement of
+commit 8518376's parent without spares (4 threads, several rounds). The leaf
+split found leaves with sinks on both sides of a macro and its halo and split
+them, for example::
+
+    [INFO FLW-0052] leaf clknet_5_28__leaf_u_core.u_correlator_bank.common_clk of 6 sinks split:
+      3 south of u_core.u_acq0.u_macro on clkbuf_5_28__f_u_core.u_correlator_bank.common_clk,
+      3 north of u_core.u_acq0.u_macro on clkbuf_5_28__f_u_core.u_correlator_bank.common_clk_side1
+
+An ``sg13g2_buf_16`` beside each clock pad took the wire to the tree, and the
+slew check on global-route parasitics read::
+
+    [INFO FLW-0062] Clock tree slew on global-route parasitics: 8758 pins, worst 140.9 ps at
+      clkbuf_5_29__f_u_core.u_correlator_bank.common_clk/A; pad nets clkpad_clk/A 160.1 ps,
+      clkpad_spi_sclk/A 155.6 ps, pad_clk/p2c 213.3 ps, pad_spi_sclk/p2c 207.3 ps
+
+Every tree pin below the pad buffers met 150 ps at the slow corner, but the
+pads' own nets did not. The kit's ``sg13g2_IOPadIn`` gives its ``p2c``
+output a fall transition of 208 ps at the slow corner at the smallest load
+of its table (24 fF), so no tree can bring the pad's core-side output under
+150 ps there, and the buffer input beside it reads 155 to 160 ps. The limit
+on those two pins stands open with this figure.
+
+On the placement of section 3 the same script stopped right after the pad
+buffers with an odb error (``Wrong number or type of arguments for
+overloaded function 'dbITerm_connect'``), so the new tree has not been built
+on the combined design, and the release 2.0 line keeps release 1.0's tree
+script for now. The cause was not traced.
