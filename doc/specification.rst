@@ -920,9 +920,13 @@ every later repair that puts a cell in front of a macro input, the flow moves
 the inputs of the test bypass (section 8.1) onto the net at the macro pin and
 places the bypass cells along the pin edge.
 
-Spare cells for metal-only changes stand in groups on a regular grid over the
-standard-cell area, one group per about 200 um by 200 um, so that every cell
-has a group within about 150 um. A group holds two ``sg13g2_nand2_1``, two
+Spare cells for metal-only changes stand in groups on a grid over the
+standard-cell area. The core is cut into 8 by 10 tiles of 194.1 by 200.3 um,
+and every tile whose free rows cover a quarter of it holds a group at the
+middle of those rows. Further groups stand where rows would otherwise lie
+more than 150 um from every group, along the macro edges and the channels
+between them. Every placed cell then has a group within 150 um, centre to
+centre. A group holds two ``sg13g2_nand2_1``, two
 ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_a21oi_1``, one
 ``sg13g2_mux2_1``, one ``sg13g2_xor2_1`` and two ``sg13g2_dfrbp_1``, with
 every input tied by the group's own tie cells and every output open. The
@@ -1015,10 +1019,11 @@ height and lost 47.5 um of width, and TXFB0 and TXFB1 moved west with the
 east edge.
 
 Release 2.0 keeps this outline. The test bypass (about 11,000 um2 of cells in
-release 1.1) and the spare cells (about 50 groups, about 10,000 um2) come
-after the RTL freeze, so the utilization rises from 52.1% to about 52.7%
-(estimate). The figure measured on the placed database of release 2.0 is
-given in the README beside the freeze's.
+release 1.1) and the spare cells come after the RTL freeze. The plan
+estimated about 50 groups and 10,000 um2 of spares and a utilization of
+about 52.7%. The trial placement of release 2.0 had 65 groups of 13 cells
+(845 cells, 13,091 um2) and a utilization of 52.97%, 52.55% without the
+spares, against 52.1% at the freeze (``runs/trial-2.0.rst``).
 
 13.2 SRAM read and hold
 -----------------------

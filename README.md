@@ -22,36 +22,44 @@ cells along the SRAMs' pin edges.
 The main line is release 2.0 in progress: a base-layer respin that puts the
 SRAM test bypass of ECO 1 into the RTL, adds spare cells and rebuilds the
 clock leaves (specification 8.1, 10.2, 12.2 and 12.3; design review section
-9). No release 2.0 run has been made yet, so every figure below is release
-1.1's, from run `signoff-7` of commit 0a7867d. Release 1.1 is built from that
-commit (`git checkout 0a7867d && make signoff`), which holds its ECO stage
-and configuration.
+9). No release 2.0 sign-off run has been made yet, so the targets table
+further down holds release 1.1's figures, from run `signoff-7` of commit
+0a7867d. Release 1.1 is built from that commit (`git checkout 0a7867d &&
+make signoff`), which holds its ECO stage and configuration.
+
+What release 2.0 has so far, from the trials of `runs/trial-2.0.rst`:
+
+| Item | State | Figure |
+|---|---|---|
+| Test bypass in the RTL, parity on the requests and the gated pins | done | `make read_select_test`: 3,248 vectors match the table; the copy without the request tap fails on exactly bit 15 (31 on TB) of each wrapper |
+| Function with `test_mode` and `scan_en` low equal to release 1.0 | done, in `make signoff` | `make release_equiv`: 14,268 of 14,268 points proved against commit 781e413; fails on a copy without the quiet term |
+| Bypass taps on the macro pin nets | done | trial to the final netlist: 697 of 697 pins and 14 of 14 enable requests observed, no flip-flop masked; one pin or one request cut is named alone |
+| Spare cells | done | 65 groups, 845 cells, 13,091 um2, farthest cell 145 um from a group; `check_floorplan` rule and `check_floorplan_bad` in CI |
+| Utilization | measured on a trial placement | 52.97% with spares, 52.55% without, 52.1% at the freeze |
+| Setup at global route | trial with release 1.0's tree script | +0.15 ns (release 1.0: +0.29 ns), no overflow; the trial to the final database before the select buffers missed by 0.20 ns |
+| Clock leaves split at macros, buffer at the clock pad | open | leaves split and every tree pin under 150 ps in a trial of their own, but the script stopped on the combined design, so the release 2.0 line still builds release 1.0's tree |
+| Clock slew at every tree pin, every corner and mode | open | the pad's own `p2c` output cannot fall faster than 208 ps at the slow corner (213 ps measured), over the 150 ps limit |
+| Mutants | open | 25 of 30 caught (bar 26): two new survivors in the test-mode bypass, which no port-level run reaches; `read_select_test` catches both |
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
 | 1.0 | 781e413 | `signoff-5` | first tape-out |
 | 1.1 | 0a7867d | `signoff-7` | release 1.0 with ECO 1 (SRAM read bypass in test mode) |
-| 2.0 | main, in progress | none yet | bypass in the RTL, spare cells, clock leaves rebuilt |
+| 2.0 | main, in progress | trials only | bypass in the RTL, spare cells, clock leaves rebuilt (open) |
 
-This is release 1.1: release 1.0 with ECO 1, which makes the logic on both
-sides of the seven SRAMs testable by scan (`doc/eco1.rst`). While
-`test_mode` is high each SRAM wrapper's read register now captures a bypass
-of its macro's address, data and enable pins instead of the macro's
-undefined output, so no flip-flop is masked at unload and every one of the
-697 pins is observed by a capture. With `test_mode` low the function is that
-of release 1.0. The ECO is a patch to a copy of the frozen RTL
-(`eco/read_select.patch`) and a stage on release 1.0's final database
-(`eco/eco1.tcl`), signed off by `signoff/roscoff_eco1.toml` under the same
-locked limits. Release 1.0's RTL, constraints and flow scripts are
-unchanged, and `make signoff` still builds its database and checks it with
-`signoff/roscoff.toml`.
+Release 1.1 is release 1.0 with ECO 1, which made the logic on both sides
+of the seven SRAMs testable by scan (`doc/eco1.rst`): while `test_mode` is
+high each SRAM wrapper's read register captures a bypass of its macro's
+address, data and enable pins instead of the macro's undefined output. The
+ECO was a patch to a copy of the frozen RTL and a stage on release 1.0's
+final database, signed off by its own configuration under the same locked
+limits. Both are in commit 0a7867d and have left the main line.
 
-The latest `make signoff` is run `signoff-7` (commit 0a7867d,
-`runs/signoff-7.rst`), from a clean clone with the thread count pinned. It
-rebuilt release 1.0 byte-identical to runs `signoff-5` and `signoff-6`,
-then ran both branches, and every one of its 21 project steps passed in
-`build/signoff/summary.txt`. The commits after 0a7867d change documents,
-run records and `signoff/pending` only. Verdicts:
+The latest `make signoff` is run `signoff-7` of release 1.1 (commit
+0a7867d, `runs/signoff-7.rst`), from a clean clone with the thread count
+pinned. It rebuilt release 1.0 byte-identical to runs `signoff-5` and
+`signoff-6`, then ran both branches, and every one of its 21 project steps
+passed. Verdicts:
 
 | Configuration | Verdict | Open |
 |---|---|---|
@@ -99,7 +107,7 @@ that both halves recorded, unchanged from run `signoff-6`.
 | DRC | clean | clean (the kit deck) | signoff-7 |
 | LVS | clean | clean | signoff-7 |
 | Global-route overflow | 0, and the check fails on a bad input | 0; 75,323 with 80% of every layer's capacity taken away | signoff-7 `eco1_overflow`, `eco1_overflow_bad` |
-| Test-mode read data of the seven wrappers | the table of specification 8.1, and fails with two taps swapped | 2,800 random vectors match; the swapped copy fails on exactly those bits | `make test` (`eco1_read_test`, `eco1_read_test_bad`) |
+| Test-mode read data of the seven wrappers | the table of specification 8.1, and fails with two taps swapped | 2,800 random vectors match; the swapped copy fails on exactly those bits | `make test` of commit 0a7867d (`eco1_read_test`, `eco1_read_test_bad`) |
 | Pad and tester windows of release 1.1 | measured on the hand-off database | `doc/integration.rst` sections 4.3, 4.4, 4.6 and 6.2 | signoff-7 `eco1_port_windows` |
 
 The IR maps of release 1.1, which run `signoff-7` drew again byte for byte,
@@ -110,48 +118,45 @@ limit and `runs/ir-signoff-6-hotspot.png` on the 5.3 mV scale of the release
 Flat timing across levels does not apply: the chip is one flat level, and
 `signoff` times it whole. The sign-off item `routing:top_layer` counts the
 bond-pad port pins on TopMetal2 as nets above Metal5; it stands as a `tool:`
-row in `signoff/pending` for both configurations, and `tests/check_layers.tcl`
-(`make check_layers`, `make eco1_check_layers`) checks in its stead that no
-signal wire or via lies above Metal5.
+row in `signoff/pending`, and `tests/check_layers.tcl` (`make check_layers`)
+checks in its stead that no signal wire or via lies above Metal5. The
+command is to judge it again in the release 2.0 run.
 
-Other open items: `A_MEN` and `A_BIST_MEN` are 0 throughout test mode, so
-the bypass observes their pin nets but not the enable requests behind the
-`test_mode` gate (design review E1). The memory BIST tests the request
-behind `A_BIST_MEN`, while the functional request behind `A_MEN` is reached
-by no production test and is exercised only by the testbench in simulation
-(left for the next base-layer release, design review 8.2); a wrapper's pins are observed only by patterns that load its
-`read_pending_q` with 1; the worst clock pin slew (131 ps at a correlator
-tap flip-flop, limit 150 ps) comes from a leaf of the release 1.0 tree that
-reaches around SRAM ACQ0, 1,145 um of wire where the straight line is 450
-um, reads 166 ps at the slow corner, and stays as built because the ECO
-keeps the tree frozen (`runs/signoff-6.rst`, design review 8.2); the north band and the range counter have no
-placement region, since a region over the band acted as a fence in trial
-`fp1` (`runs/trial-fp1.rst`); hold at the SRAMs' data inputs rests on the
-SRAMs' Liberty hold times, so its margin is an estimate; the hold guard of
-the ECO's repair rounds has never been exercised, since no round was needed;
-the `bist` rows of the timing summary in `doc/integration.rst` are release
-1.0's.
+Open items of release 1.1 and where release 2.0 stands on them: the
+functional request behind `A_MEN` was reached by no production test (design
+review E1); release 2.0's bypass observes both requests, and the seven
+`A_MEN` pin nets stuck at 0 are the only SRAM-boundary faults left without a
+production test (specification 10.2). A wrapper's pins are observed only by
+patterns that load its `read_pending_q` with 1. The clock leaf of correlator
+tap[9] reached around SRAM ACQ0 (131 ps typical, 166 ps slow); release 2.0's
+leaf split is open with the new tree script. The north band and the range
+counter have no placement region, since a region over the band acted as a
+fence in trial `fp1` (`runs/trial-fp1.rst`). Hold at the SRAMs' data inputs
+rests on the SRAMs' Liberty hold times, so its margin is an estimate. The
+`bist` rows of the timing summary in `doc/integration.rst` are release 1.0's
+until the release 2.0 run measures them. The five mutant survivors of
+release 1.0 (`runs/bench-mutants.rst`) are argued unobservable and not
+proved (design review P4).
 
 ## Release 1.0
 
-Release 1.0 is run `signoff-5` (commit 781e413, `runs/signoff-5.rst`). `make
-gds` builds its final database and sealed GDS under `build/orfs` and
-`build/gds`, and the `roscoff` rows of `build/signoff/summary.txt` (`make
-signoff_release` alone) check it as before. Runs `signoff-6` and `signoff-7`
-rebuilt it from clean clones with the same database, netlist and verdict.
+Release 1.0 is run `signoff-5` (commit 781e413, `runs/signoff-5.rst`). Its
+commit builds it again with `make gds` and `make signoff_release`. Runs
+`signoff-6` and `signoff-7` rebuilt it from clean clones with the same
+database, netlist and verdict.
 
 ## Hand-off
 
-`make signoff` builds the hand-off views of release 1.1 into `build/views`
-(`make views`): the GDS that `signoff` judged, a LEF abstract with its pins
-on the bond pads, the Verilog netlist with and without supply pins, Liberty
-and SPEF at the slow, typical and fast corners, and one SDC per mode. `make
-views_check` loads each SDC and Liberty in plain STA sessions with the
-netlist and SPEF. In run `signoff-7` both passed (13 views), from the ECO's database. The pad table is
-`doc/pinout.rst` (generated by `make pinout`, unchanged by the ECO), and
-`doc/integration.rst` holds the integration notes, whose pad and tester
-windows `make eco1_port_windows` measures on the ECO's database in every
-`make signoff` (run `signoff-7`).
+`make signoff` builds the hand-off views of the main line into
+`build/views` (`make views`): the GDS that `signoff` judged, a LEF abstract
+with its pins on the bond pads, the Verilog netlist with and without supply
+pins, Liberty and SPEF at the slow, typical and fast corners, and one SDC per
+mode. `make views_check` loads each SDC and Liberty in plain STA sessions
+with the netlist and SPEF. The hand-off of release 1.1 passed both in run
+`signoff-7`. The pad table is `doc/pinout.rst` (generated by `make pinout`),
+and `doc/integration.rst` holds the integration notes, whose pad and tester
+windows of release 1.1 come from run `signoff-7`. `make port_windows`
+measures them in modes `func`, `bist` and `shift` in every `make signoff`.
 
 ## Layout of the repository
 
