@@ -731,6 +731,11 @@ clocks, modes and limits. Its plan was read against the requirements and the
 rest of the plan, looking for faults between the parts of the change, and was
 fixed as listed below. The release run that covers these rows has not been
 made yet, so the last column names the check that will cover each row.
+``runs/trial-2.0.rst`` records the trials so far. T1, T2, T3 and F1 are
+built and seen to work in trials. T4 and T5 are open: the new tree script
+split the leaves and met 150 ps below the pad buffers in a trial of its own,
+but stopped on the combined design, and the clock pad's own core-side output
+cannot fall faster than 208 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
