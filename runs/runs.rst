@@ -15,7 +15,7 @@ record of each run that decided something is in this folder
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
 ``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
 ``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``, ``eco1-trials.rst``,
-``signoff-6.rst``, ``signoff-7.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-6.rst``, ``signoff-7.rst``, ``trial-2.0.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -46,6 +46,9 @@ eco1-t5     (4)       sign-off     +0.165    0.000     +0.062     --        --  
 eco1-t6     29f5718   ECO stage    +0.157    0.000     +0.048     0         --     --
 signoff-6   b84ffaf   sign-off     +0.165    0.000     +0.062     0         0      753,600
 signoff-7   0a7867d   sign-off     +0.165    0.000     +0.062     0         0      753,600
+t20-taps    (5)       sign-off     -0.200    -0.479    +0.074     0         0      --
+t20-place   bf9ed79   placement    -1.09     -1.09     --         --        --     --
+t20-grt     bf9ed79   global rte   +0.15     0.000     +0.10      0         --     --
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -95,3 +98,12 @@ clone, in which every project step passed. Both configurations ended in
 SIGNOFF OPEN on the ``routing:top_layer`` tool row alone, with every figure
 of ``signoff-6`` and the same pictures, and it measured the pad and tester
 windows of release 1.1.
+
+(5) Trial ``t20-taps`` (``trial-2.0.rst`` section 1) is commit 611390f,
+the release 2.0 RTL with the bypass taps, taken to the final database on 4
+threads. Its setup and hold are ``signoff run --only slack`` at the slow
+corner of ``func``, and its DRC column is the router's count. Trials
+``t20-place`` and ``t20-grt`` are the combined changes of commit bf9ed79 on
+4 threads, with release 1.0's tree script. The placement slack is the flow's
+with ideal clocks, and the global-route slack the flow's estimate; the hold
+column of ``t20-grt`` is the tree stage's.
