@@ -20,7 +20,11 @@ of the form "specification 9.2" refer to those files.
 
 The hand-off is release 1.1, release 1.0 with ECO 1 (``eco1.rst``), which
 adds 1,019 cells at the SRAMs' pin edges and changes only the test-mode
-read data. Rows that name run ``signoff-7`` (commit 0a7867d,
+read data. Release 2.0, a base-layer respin, is in progress on the main
+line and has no hand-off yet, so every figure below is release 1.1's or
+release 1.0's. The target names ``make eco1_*`` are those of the release
+1.1 commit; on the main line ``make port_windows`` measures the windows of
+modes ``func``, ``bist`` and ``shift``. Rows that name run ``signoff-7`` (commit 0a7867d,
 ``runs/signoff-7.rst``) or ``signoff-6`` (commit b84ffaf, which gave the same
 figures) were measured on release 1.1. Rows that name run ``signoff-5``
 (commit 781e413) were measured on release 1.0 and not again on 1.1; both
