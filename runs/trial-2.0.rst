@@ -136,7 +136,10 @@ buffers with an odb error (``Wrong number or type of arguments for
 overloaded function 'dbITerm_connect'``). A traced run showed that the
 target arrival of the tap for clock gate group ``clkgate_root_1`` (placed
 at 780, 1937 um, in the north band) came out as ``Inf``, so no tree node
-was chosen for it and the tap buffer was connected to an empty net. An
-arrival below that gate was not read, and why it was not was not traced.
+was chosen for it and the tap buffer was connected to an empty net. A
+second traced run found the arrivals at the gate copies and at every sink
+below them readable, so the unread arrival is the one at the input of the
+new root buffer, which takes the gate's original clock net. Why that net
+had no arrival there was not traced.
 The new tree has therefore not been built on the combined design, and the
 release 2.0 line keeps release 1.0's tree script for now.
