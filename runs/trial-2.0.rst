@@ -105,6 +105,10 @@ Global-route wire         3.247 m             3.381 m
 The utilization of 52.97% stands 0.03 points under the check's upper bound
 of 53%, so any growth of the cells before the tree fails the check.
 
+``trial-2.0-place.png`` shows that placement (``make place_image``): the
+spare groups are the small isolated cells in the channels and along the
+macro edges, where no logic is placed.
+
 4 Clock tree
 ============
 

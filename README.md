@@ -27,7 +27,11 @@ further down holds release 1.1's figures, from run `signoff-7` of commit
 0a7867d. Release 1.1 is built from that commit (`git checkout 0a7867d &&
 make signoff`), which holds its ECO stage and configuration.
 
-What release 2.0 has so far, from the trials of `runs/trial-2.0.rst`:
+What release 2.0 has so far, from the trials of `runs/trial-2.0.rst`
+(the taps trial of commit 611390f to the final database, and the combined
+changes of commit bf9ed79 through global route, both on 4 threads; the
+proof and the wrapper test as run on the current commit). The current
+commit's flow has not been run past global route:
 
 | Item | State | Figure |
 |---|---|---|
