@@ -135,6 +135,54 @@ clock_report:
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR)
 
 # ------------------------------------------------------------------------------
+# Clock tree slew
+# ------------------------------------------------------------------------------
+
+# Slew at every pin of the clock trees, from the core-side output of each
+# clock pad to the clock pins, in every mode at the three sign-off corners,
+# on a final database with its sign-off run's extraction. Each mode and
+# corner has a session of its own.
+CLOCK_SLEW_ODB         ?= $(ORFS_RESULTS)/6_final.odb
+CLOCK_SLEW_PARASITICS  ?= $(SIGNOFF_OUT)/roscoff/parasitics
+CLOCK_SLEW_DIR         ?= $(BUILD_DIR)/clock_slew
+CLOCK_SLEW_MODES        = func shift bist
+CLOCK_SLEW_CORNERS      = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_SLEW_ENV          = CLOCK_SLEW_ODB=$(CLOCK_SLEW_ODB) CLOCK_SLEW_PARASITICS=$(CLOCK_SLEW_PARASITICS) \
+                          CLOCK_SLEW_DIR=$(CLOCK_SLEW_DIR) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: clock_slew clock_slew_bad
+clock_slew:
+	rm -rf $(CLOCK_SLEW_DIR) $(CLOCK_SLEW_DIR).txt
+	mkdir -p $(CLOCK_SLEW_DIR)
+	for mode in $(CLOCK_SLEW_MODES); do for corner in $(CLOCK_SLEW_CORNERS); do \
+	  $(CLOCK_SLEW_ENV) CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
+	  CLOCK_SLEW_SPEF=$(CLOCK_SLEW_PARASITICS)/$$corner.spef CLOCK_SLEW_RESULT=$(CLOCK_SLEW_DIR)/$${mode}_$$corner.txt \
+	  openroad -exit -no_splash -no_init -threads 1 flow/clock_slew.tcl \
+	    > $(CLOCK_SLEW_DIR)/$${mode}_$$corner.log 2>&1 || tail -n 1 $(CLOCK_SLEW_DIR)/$${mode}_$$corner.log; \
+	done; done
+	$(CLOCK_SLEW_ENV) CLOCK_SLEW_MODES="$(CLOCK_SLEW_MODES)" CLOCK_SLEW_CORNERS="$(CLOCK_SLEW_CORNERS)" \
+	  openroad -exit -no_splash -no_init flow/clock_slew.tcl > $(CLOCK_SLEW_DIR).txt; \
+	  status=$$?; cat $(CLOCK_SLEW_DIR).txt; exit $$status
+
+# The same check on a copy of the database whose buffer below the clk pad is
+# an sg13g2_buf_1 must fail on that buffer's output in every mode and corner.
+CLOCK_SLEW_BAD_DIR = $(BUILD_DIR)/clock_slew_bad
+clock_slew_bad:
+	rm -rf $(CLOCK_SLEW_BAD_DIR)
+	mkdir -p $(CLOCK_SLEW_BAD_DIR)
+	CLOCK_SLEW_BAD_SOURCE=$(CLOCK_SLEW_ODB) CLOCK_SLEW_BAD_ODB=$(CLOCK_SLEW_BAD_DIR)/weak.odb \
+	  CLOCK_SLEW_BAD_PIN=$(CLOCK_SLEW_BAD_DIR)/pin.txt \
+	  openroad -exit -no_splash -no_init tests/clock_slew_bad.tcl
+	if $(MAKE) clock_slew CLOCK_SLEW_ODB=$(CLOCK_SLEW_BAD_DIR)/weak.odb \
+	     CLOCK_SLEW_DIR=$(CLOCK_SLEW_BAD_DIR)/run > $(CLOCK_SLEW_BAD_DIR)/check.log 2>&1; then \
+	  echo "clock_slew_bad FAIL: the check passed with a weak buffer below the clk pad"; exit 1; \
+	fi
+	grep -F " $$(cat $(CLOCK_SLEW_BAD_DIR)/pin.txt) OVER" $(CLOCK_SLEW_BAD_DIR)/check.log
+	test "$$(grep -cF " $$(cat $(CLOCK_SLEW_BAD_DIR)/pin.txt) OVER" $(CLOCK_SLEW_BAD_DIR)/check.log)" = \
+	  $(words $(foreach mode,$(CLOCK_SLEW_MODES),$(CLOCK_SLEW_CORNERS)))
+	echo "clock_slew_bad PASS: the check fails on $$(cat $(CLOCK_SLEW_BAD_DIR)/pin.txt) in every mode and corner"
+
+# ------------------------------------------------------------------------------
 # Tests (the continuous integration set)
 # ------------------------------------------------------------------------------
 
@@ -260,15 +308,15 @@ release_equiv_bad:
 
 # The whole flow from the checkout to the sealed and filled GDS, then two
 # groups of steps side by side. One runs the sign-off command and the steps
-# that read its extraction (pad windows, IR maps, hand-off views). The other
-# runs the project's own checks of the build (floorplan and spare cells,
-# layers, scan shift and capture with every SRAM pin and enable request
-# observed, the flat netlist, clock insertion and skew, the four-state reset
+# that read its extraction (clock tree slew, pad windows, IR maps, hand-off
+# views). The other runs the project's own checks of the build (floorplan
+# and spare cells, layers, scan shift and capture with every SRAM pin and
+# enable request observed, the flat netlist, clock insertion and skew, the four-state reset
 # check, the proof against release 1.0). Every step runs even if an earlier
 # one fails; the target fails at the end if any step failed, and
 # build/signoff/summary.txt lists them.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_MAIN_STEPS   = signoff_run port_windows ir_map views views_check
+SIGNOFF_MAIN_STEPS   = signoff_run clock_slew clock_slew_bad port_windows ir_map views views_check
 SIGNOFF_CHECKS_STEPS = check_floorplan check_floorplan_bad check_layers scan_sim_final scan_cut scan_cut_request \
                        synth_flat_bad clock_report xcheck release_equiv release_equiv_bad
 
