@@ -163,6 +163,10 @@ export HOLD_SLACK_MARGIN      = 0.10
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# The slew at every clock tree pin is checked on global-route parasitics,
+# and a pin over the limit stops the flow before detailed routing.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_slew.tcl
+
 # Antenna repair rounds after global and after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
