@@ -939,15 +939,31 @@ utl::info FLW 41 [format "%d flip-flops on the clk tree, arrivals %.3f to %.3f n
 #   SRAM clock pins     the flip-flops' mean less sram_advance
 #   clock mux clk1      the mean less the delay from the mux to the SPI
 #                       flip-flops, which are clocked through it in shift
+# A gate copy whose leaf the tidying cut off the tree, with the sinks below
+# it, has no arrival until its tap is built: the arrival recorded before the
+# cut stands in. The combined placement of trial 2.0 had four such copies on
+# one split leaf, whose missing arrivals made the group's target infinite.
+proc known_arrival {iterm} {
+  set arrival [iterm_arrival $iterm]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+    return $arrival
+  }
+  set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {[dict exists $::recorded $key]} {
+    return [lindex [dict get $::recorded $key] 0]
+  }
+  utl::error FLW 116 "no arrival at $key, neither now nor recorded before the cut"
+}
+
 set groups {}
 set root_shift {}
 foreach group $gate_groups {
   lassign $group root gates
-  set gate_arrivals [lmap gate $gates {arrival $gate CLK}]
+  set gate_arrivals [lmap gate $gates {known_arrival [$gate findITerm CLK]}]
   set gated_arrivals {}
   foreach gate $gates {
     foreach iterm [sinks_below [[$gate findITerm GCLK] getNet]] {
-      lappend gated_arrivals [iterm_arrival $iterm]
+      lappend gated_arrivals [known_arrival $iterm]
     }
   }
   set measured [expr {([tcl::mathfunc::min {*}$gate_arrivals] + [tcl::mathfunc::max {*}$gated_arrivals]) / 2}]
