@@ -49,6 +49,7 @@ signoff-7   0a7867d   sign-off     +0.165    0.000     +0.062     0         0   
 t20-taps    (5)       sign-off     -0.200    -0.479    +0.074     0         0      --
 t20-place   bf9ed79   placement    -1.09     -1.09     --         --        --     --
 t20-grt     bf9ed79   global rte   +0.15     0.000     +0.10      0         --     --
+t20-tree    3b9a7ff   global rte   +0.095    0.000     +0.100     0         --     --
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -106,4 +107,6 @@ corner of ``func``, and its DRC column is the router's count. Trials
 ``t20-place`` and ``t20-grt`` are the combined changes of commit bf9ed79 on
 4 threads, with release 1.0's tree script. The placement slack is the flow's
 with ideal clocks, and the global-route slack the flow's estimate; the hold
-column of ``t20-grt`` is the tree stage's.
+column of ``t20-grt`` is the tree stage's. ``t20-tree`` is the release 2.0
+tree on the same placement (``trial-2.0.rst`` section 5), 8 threads, with
+the flow's figures after repair at global route.

@@ -141,9 +141,56 @@ overloaded function 'dbITerm_connect'``). A traced run showed that the
 target arrival of the tap for clock gate group ``clkgate_root_1`` (placed
 at 780, 1937 um, in the north band) came out as ``Inf``, so no tree node
 was chosen for it and the tap buffer was connected to an empty net. A
-second traced run found the arrivals at the gate copies and at every sink
-below them readable, so the unread arrival is the one at the input of the
-new root buffer, which takes the gate's original clock net. Why that net
-had no arrival there was not traced.
-The new tree has therefore not been built on the combined design, and the
-release 2.0 line keeps release 1.0's tree script for now.
+second traced run read the arrivals at the gate copies and the sinks below
+them before the leaves were tidied, and put the unread arrival at the input
+of the new root buffer. That reading was wrong, as section 5 shows.
+
+5 Clock tree on the combined placement
+======================================
+
+A third trace, on a database written just before the tree script (the
+placement of section 3, tree step at 8 threads), printed every gate copy of
+group ``clkgate_root_1`` with the net that clocks it. All 58 copies had a
+readable arrival right after the copying (1.67 to 1.69 ns). After the leaf
+tidying, four of them (``u_cell_50`` to ``u_cell_53``) read ``-INF`` at
+their clock pins, and so did every sink below them. They hang on
+``clknet_4_1__leaf`` of correlator 10's tree, which the tidying split at
+ACQ0 and cut off the tree, to be fed like a tap. The gate group's measured
+span took the minimum over its copies, which was then ``-INF``, and the
+target of its root came out infinite. The group measurement now falls back
+on the arrival recorded before the cut where the timer has none (commit
+3b9a7ff), and stops with FLW-116 where there is neither.
+
+With that fix the tree step and global route ran on the placement of
+section 3 (commit 3b9a7ff, 8 threads)::
+
+    [INFO FLW-0053] 12 groups cut off below 7 roots, to be fed like taps
+    [INFO FLW-0041] 3698 flip-flops on the clk tree, arrivals 1.537 to 1.703 ns, mean 1.675 ns
+    [INFO FLW-0051] 236 clock gate copies placed beside their leaves
+    [INFO CTS-0901] Placement padding on 1148 clock buffers
+    worst slack max 0.24
+    worst slack min 0.10
+    [INFO FLW-0062] Clock tree slew on global-route parasitics: 8754 pins, worst 141.6 ps at
+      clkbuf_0_u_core.spi_clock/A; pad nets clkpad_clk/A 158.1 ps, clkpad_spi_sclk/A 155.6 ps,
+      pad_clk/p2c 210.6 ps, pad_spi_sclk/p2c 207.3 ps
+    [INFO GRT-0018] Total wirelength: 3391250 um
+
+Global route had no overflow on any layer. Setup at global route read
+-0.487 ns on 25 endpoints before repair and +0.095 ns after it (18 cells
+sized up, one buffer), hold +0.100 ns; with release 1.0's tree the same
+placement read +0.15 ns. The worst path after repair runs from correlator
+0's sample register, clocked 1.84 ns late below the common correlator
+gate, to correlator 11's ``front_q``, clocked 1.74 ns late below group gate
+1: 0.10 ns of skew against it on a 9.2 ns path.
+
+``make clock_report`` on the tree step's database (placement parasitics
+with the clock wire figures) read 0.636 ns of skew at the slow corner
+(1.387 to 2.023 ns) and 0.279 ns at the fast corner in every mode, inside
+the 0.7 ns limit and over the 0.5 ns target. The earliest sinks are the
+clock pins of the common correlator gate's copies, the latest TXFB0's
+clock pins, the search code generator on a repeated wire, and RXFB0's
+read-side registers in the north band. Release 1.1 measured 0.514 ns on
+its extraction.
+
+The tree was merged into the main line with these figures, and the
+release 2.0 sign-off run builds it.

@@ -28,10 +28,12 @@ further down holds release 1.1's figures, from run `signoff-7` of commit
 make signoff`), which holds its ECO stage and configuration.
 
 What release 2.0 has so far, from the trials of `runs/trial-2.0.rst`
-(the taps trial of commit 611390f to the final database, and the combined
-changes of commit bf9ed79 through global route, both on 4 threads; the
-proof and the wrapper test as run on the current commit). The current
-commit's flow has not been run past global route:
+(the taps trial of commit 611390f to the final database; the combined
+changes of commit bf9ed79 through global route; the release 2.0 clock tree
+of commit 3b9a7ff on that placement through global route; the proof and the
+wrapper test as run on the current commit). The release run `signoff-8` of
+commit 55c81ee, the first `make signoff` of release 2.0, has not finished
+yet:
 
 | Item | State | Figure |
 |---|---|---|
@@ -40,16 +42,17 @@ commit's flow has not been run past global route:
 | Bypass taps on the macro pin nets | done | trial to the final netlist: 697 of 697 pins and 14 of 14 enable requests observed, no flip-flop masked; one pin or one request cut is named alone |
 | Spare cells | done | 65 groups, 845 cells, 13,091 um2, farthest cell 145 um from a group; `check_floorplan` rule and `check_floorplan_bad` in CI |
 | Utilization | measured on a trial placement | 52.97% with spares, 52.55% without, 52.1% at the freeze |
-| Setup at global route | trial with release 1.0's tree script | +0.15 ns (release 1.0: +0.29 ns), no overflow; the trial to the final database before the select buffers missed by 0.20 ns |
-| Clock leaves split at macros, buffer at the clock pad | open | leaves split and every tree pin under 150 ps in a trial of their own, but the script stopped on the combined design, so the release 2.0 line still builds release 1.0's tree |
-| Clock slew at every tree pin, every corner and mode | open | the pad's own `p2c` output cannot fall faster than 208 ps at the slow corner (213 ps measured), over the 150 ps limit |
+| Setup at global route | trial `t20-tree` (flow estimate) | +0.095 ns after repair with the release 2.0 tree, +0.15 ns with release 1.0's (release 1.0: +0.29 ns), no overflow; the trial to the final database before the select buffers missed by 0.20 ns |
+| Clock leaves split at macros, buffer at the clock pad | built, not yet signed off | trial `t20-tree`: three correlator leaves split at ACQ0, a `sg13g2_buf_16` beside each clock pad, 1,148 clock buffers, every tree pin below the pad buffers at most 141.6 ps at the slow corner on global-route parasitics |
+| Clock slew at every tree pin, every corner and mode | open | the pad's own `p2c` output cannot fall faster than 208 ps at the slow corner (210.6 ps at global route in `t20-tree`), and the buffer input beside it reads 158.1 ps, over the 150 ps limit; `make clock_slew` fails on them |
+| Clock skew | open against the target | 0.636 ns at the slow corner on the tree step's placement parasitics (`t20-tree`), under the 0.7 ns limit and over the 0.5 ns target; release 1.1 read 0.514 ns |
 | Mutants | open | 25 of 30 caught (bar 26): two new survivors in the test-mode bypass, which no port-level run reaches; `read_select_test` catches both |
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
 | 1.0 | 781e413 | `signoff-5` | first tape-out |
 | 1.1 | 0a7867d | `signoff-7` | release 1.0 with ECO 1 (SRAM read bypass in test mode) |
-| 2.0 | main, in progress | trials only | bypass in the RTL, spare cells, clock leaves rebuilt (open) |
+| 2.0 | main, in progress | `signoff-8` running | bypass in the RTL, spare cells, clock leaves rebuilt |
 
 Release 1.1 is release 1.0 with ECO 1, which made the logic on both sides
 of the seven SRAMs testable by scan (`doc/eco1.rst`): while `test_mode` is
