@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=strobe",
       "+test=bist",
-      "+test=framebuf"
+      "+test=framebuf",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

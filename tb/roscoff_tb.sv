@@ -484,8 +484,9 @@ module roscoff_tb;
       timing_fault("DAC or epoch_out changed between clk edges");
   end
 
+  // spi_cs_n has no reset term in test mode
   always @(spi_miso) begin
-    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0 && rst_n)
+    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0 && rst_n && !test_mode)
       fail("spi_miso is not 0 while spi_cs_n is high");
   end
 
@@ -2912,6 +2913,106 @@ module roscoff_tb;
   endtask
 
   // ===========================================================================
+  // Run: testmode
+  // ===========================================================================
+
+  // In test mode the frame logic runs on clk and its spi_cs_n reset term is
+  // gated off, so only rst_n starts a frame. Each frame here begins with
+  // rst_n at its minimum length, and its edges are the 56 clk edges after the
+  // release. spi_cs_n stays high throughout.
+  task automatic test_mode_frame(input bit read, input logic [14:0] address, input logic [31:0] write_data,
+                                 output logic [31:0] read_data, output longint commit_edge);
+    logic [55:0] frame;
+    bit          sampled;
+    while (spi_busy || spi_cs_n !== 1'b1)
+      #(7.0);
+    spi_busy  = 1'b1;
+    frame     = {read, address, 8'($urandom), read ? 32'($urandom) : write_data};
+    read_data = '0;
+
+    // rst_n low for four cycles, released in the low half of clk
+    @(tick);
+    #(clk_period * 0.6);
+    rst_n     = 1'b0;
+    test_mode = 1'b1;
+    spi_mosi  = frame[55];
+    repeat (4) @(tick);
+    #(clk_period * 0.6);
+    rst_n        = 1'b1;
+    release_edge = edge_number;
+
+    // edge e samples the bit launched half a cycle after edge e - 1
+    for (int e = 1; e <= 56; e++) begin
+      sampled = spi_miso;
+      @(tick);
+      if (read && e >= 25)
+        read_data[56 - e] = sampled;
+      else if (sampled !== 1'b0)
+        fail($sformatf("spi_miso is %b at edge %0d of a test-mode %s frame", sampled, e, read ? "read" : "write"));
+      #(clk_period * 0.5);
+      spi_mosi = (e < 56) ? frame[55 - e] : 1'b0;
+    end
+    commit_edge = edge_number;
+    if (edge_number != release_edge + 56)
+      fail($sformatf("bench timing: test-mode frame ended on edge %0d, planned %0d", edge_number, release_edge + 56));
+    if (spi_miso !== 1'b0)
+      fail("spi_miso not back to 0 after edge 56 of a test-mode frame");
+    spi_busy = 1'b0;
+  endtask
+
+  // Leave test mode in the low half of clk, with rst_n and spi_cs_n high
+  task automatic leave_test_mode();
+    @(tick);
+    #(clk_period * 0.6);
+    test_mode = 1'b0;
+  endtask
+
+  // The macros keep their contents in test mode, since both enables are held
+  // low, and a read register loads only after a read_pending_q of 1, which no
+  // read in test mode gives. A BIST in test mode therefore compares every
+  // read with a word that never changes, and every macro fails one of its r0
+  // and r1 elements.
+  task automatic run_testmode();
+    logic [31:0] data;
+    longint      commit;
+
+    watchdog_us = 800.0;
+    bring_up(SOURCE_RANDOM);
+
+    // words that a BIST would overwrite
+    step("transmit words");
+    write_tx(0, 0, 4, 0);
+    write_tx(1, 0, 4, 1);
+    for (int w = 0; w < 4; w++) begin
+      expect_reg(tx_address(0, w), tx_words[0][w], 32'hFFFF_FFFF, $sformatf("TXFB0 word %0d before test mode", w));
+      expect_reg(tx_address(1, w), tx_words[1][w], 32'hFFFF_FFFF, $sformatf("TXFB1 word %0d before test mode", w));
+    end
+    timing_checks = 1'b0;
+
+    // At clk rate edges 16 to 22 are six cycles, less than a frame-buffer
+    // read takes, so the reply is the late word.
+    step("frame-buffer read in test mode");
+    test_mode_frame(1'b1, tx_address(1, 2), 32'h0, data, commit);
+    check_word("TXFB1 word 2 read in test mode", data, DATAPATH_BUSY_WORD);
+
+    step("BIST in test mode");
+    test_mode_frame(1'b0, REG_BIST_CONTROL, 32'h1, data, commit);
+    wait_until_edge(commit + 10400);
+    leave_test_mode();
+    wait_cycles(20);
+
+    step("after test mode");
+    expect_reg(REG_BIST_STATUS, 32'h0000_7F03, 32'hFFFF_FFFF, "BIST_STATUS after a BIST in test mode");
+    expect_reg(REG_IRQ_PENDING, IRQ_BIST_DONE, IRQ_BIST_DONE, "IRQ_PENDING.bist_done after a BIST in test mode");
+    expect_reg(REG_STATUS, 32'h0, 32'h0C, "STATUS: no BIST and no datapath reset after test mode");
+    for (int w = 0; w < 4; w++) begin
+      expect_reg(tx_address(0, w), tx_words[0][w], 32'hFFFF_FFFF, $sformatf("TXFB0 word %0d after a BIST in test mode", w));
+      expect_reg(tx_address(1, w), tx_words[1][w], 32'hFFFF_FFFF, $sformatf("TXFB1 word %0d after a BIST in test mode", w));
+    end
+    print_figures_common();
+  endtask
+
+  // ===========================================================================
   // Run: resets
   // ===========================================================================
 
@@ -3457,6 +3558,7 @@ module roscoff_tb;
       "strobe":      run_strobe();
       "bist":        run_bist();
       "framebuf":    run_framebuf();
+      "testmode":    run_testmode();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
