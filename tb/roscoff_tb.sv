@@ -2923,7 +2923,7 @@ module roscoff_tb;
   task automatic test_mode_frame(input bit read, input logic [14:0] address, input logic [31:0] write_data,
                                  output logic [31:0] read_data, output longint commit_edge);
     logic [55:0] frame;
-    bit          sampled;
+    logic        sampled;
     while (spi_busy || spi_cs_n !== 1'b1)
       #(7.0);
     spi_busy  = 1'b1;
@@ -2960,11 +2960,25 @@ module roscoff_tb;
     spi_busy = 1'b0;
   endtask
 
-  // Leave test mode in the low half of clk, with rst_n and spi_cs_n high
+  // Test mode is left with rst_n high, so that BIST_STATUS and the pending
+  // bits, which only rst_n clears, can be read in functional mode.
   task automatic leave_test_mode();
     @(tick);
     #(clk_period * 0.6);
     test_mode = 1'b0;
+  endtask
+
+  // Every fifth word of the four frame buffers against the words sent
+  task automatic expect_frame_words(input string when);
+    logic [31:0] data;
+    for (int w = 0; w < 16; w += 5) begin
+      for (int side = 0; side < 2; side++) begin
+        reg_read(rx_address(side, w), data);
+        check_word($sformatf("RXFB%0d word %0d %s", side, w, when), data, tx_words[side][w]);
+        reg_read(tx_address(side, w), data);
+        check_word($sformatf("TXFB%0d word %0d %s", side, w, when), data, tx_words[side][w]);
+      end
+    end
   endtask
 
   // The macros keep their contents in test mode, since both enables are held
@@ -2975,18 +2989,32 @@ module roscoff_tb;
   task automatic run_testmode();
     logic [31:0] data;
     longint      commit;
+    longint      ready;
+    int          mark;
 
-    watchdog_us = 800.0;
+    watchdog_us = 1500.0;
     bring_up(SOURCE_RANDOM);
 
-    // words that a BIST would overwrite
-    step("transmit words");
-    write_tx(0, 0, 4, 0);
-    write_tx(1, 0, 4, 1);
-    for (int w = 0; w < 4; w++) begin
-      expect_reg(tx_address(0, w), tx_words[0][w], 32'hFFFF_FFFF, $sformatf("TXFB0 word %0d before test mode", w));
-      expect_reg(tx_address(1, w), tx_words[1][w], 32'hFFFF_FFFF, $sformatf("TXFB1 word %0d before test mode", w));
-    end
+    // The zero frame after the reset fills RXFB0 and TXFB1 fills RXFB1.
+    // RXFB0 is released in time for the third frame, TXFB0 committed during
+    // the second, and RXFB0 then holds TXFB0's frame.
+    step("frames in all four buffers");
+    reg_write(REG_FRAME_WORDS, 32'd16);
+    reg_write(REG_CONTROL, LOOPBACK | DECODER_EN);
+    reg_write(REG_IRQ_ENABLE, IRQ_RX_FRAME_READY);
+    write_tx(0, 0, 16, 0);
+    write_tx(1, 0, 16, 1);
+    quiet(1400);
+    reg_write(REG_SOFT_RESET, 32'h1);
+    reg_write(REG_TX_COMMIT, 32'h1);
+    clear_irqs();
+    mark = irq_rises;
+    wait_irq_since(mark, 6000, ready, "rx_frame_ready of the zero frame");
+    reg_write(REG_TX_COMMIT, 32'h1);
+    reg_write(REG_RX_RELEASE, 32'h1);
+    wait_cycles(6000);
+    expect_frame_words("before test mode");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
     timing_checks = 1'b0;
 
     // At clk rate edges 16 to 22 are six cycles, less than a frame-buffer
@@ -3005,10 +3033,7 @@ module roscoff_tb;
     expect_reg(REG_BIST_STATUS, 32'h0000_7F03, 32'hFFFF_FFFF, "BIST_STATUS after a BIST in test mode");
     expect_reg(REG_IRQ_PENDING, IRQ_BIST_DONE, IRQ_BIST_DONE, "IRQ_PENDING.bist_done after a BIST in test mode");
     expect_reg(REG_STATUS, 32'h0, 32'h0C, "STATUS: no BIST and no datapath reset after test mode");
-    for (int w = 0; w < 4; w++) begin
-      expect_reg(tx_address(0, w), tx_words[0][w], 32'hFFFF_FFFF, $sformatf("TXFB0 word %0d after a BIST in test mode", w));
-      expect_reg(tx_address(1, w), tx_words[1][w], 32'hFFFF_FFFF, $sformatf("TXFB1 word %0d after a BIST in test mode", w));
-    end
+    expect_frame_words("after a BIST in test mode");
     print_figures_common();
   endtask
 
