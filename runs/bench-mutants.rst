@@ -7,7 +7,8 @@
 Run record: testbench and mutants
 ====================================
 
-The testbench ``tb/roscoff_tb.sv`` runs eleven times from ``design.json``. The
+The testbench ``tb/roscoff_tb.sv`` runs eleven times from ``design.json``
+(twelve from section 5 on). The
 run ``signoff run signoff/roscoff.toml --only lock,design,bench,mutants`` on
 the testbench of commit ab98017 gave these lines.
 
@@ -195,3 +196,104 @@ with mutant 103 took 9.0 s, against a CPU limit of 42 s that the tool sets
 for each mutant run. The gate-level check ``gatesim`` was not run here. It
 repeats every run on two netlists from four starts, and the longer
 ``decoder`` run adds about 590,000 cycles to each of them.
+
+5 Test-mode run
+===============
+
+Release 2.0 put the test-mode bypass of the SRAM wrappers into the RTL, and
+the mutant draw of commit 54131bd on it caught 25 of 30. Two survivors change
+only test-mode behaviour, while every run of the testbench held
+``test_mode`` at 0.
+
+=====  ===========================================  ===========================================
+No.    Mutant                                       Place
+=====  ===========================================  ===========================================
+7      ``!test_mode`` stuck at 1 in ``A_BIST_MEN``  ``u_rxfb0``, ``sram_1024x32.sv`` line 119
+28     ``ren`` inverted in the functional parity    ``u_acq1``, ``sram_read_select.sv`` line 46
+=====  ===========================================  ===========================================
+
+A twelfth run, ``testmode``, drives the chip with ``test_mode`` high and
+``scan_en`` low. It first fills all four frame buffers in functional mode:
+TXFB0 and TXFB1 over SPI, and RXFB0 and RXFB1 from the loopback decoder
+(16-word frames, RXFB0 released in time for the third frame). In test mode
+the frame logic runs on ``clk`` and the ``spi_cs_n`` reset term is gated
+off, so the run starts each test-mode frame with ``rst_n`` at its minimum
+length and clocks its 56 edges on ``clk``. It reads TXFB1 word 2 in one such
+frame and starts the BIST in the next. After 10,400 cycles it lowers
+``test_mode`` with ``rst_n`` high and reads the results in functional mode.
+The expected values come from the specification alone and are listed below.
+
+===============================  ================  =====================================================================
+Port reading                     Expected          Reason
+===============================  ================  =====================================================================
+TXFB1 word 2 read in test mode   ``0xDEAD_BEEF``   at ``clk`` rate edges 16 to 22 are six cycles, less than a
+                                                   frame-buffer read (interface 3.3)
+``BIST_STATUS``                  ``0x0000_7F03``   the read registers hold in test mode (specification 10.2), so every
+                                                   compare sees one fixed word, which cannot match both r0 and r1
+``IRQ_PENDING.bist_done``        1                 set at the end of each BIST, pass or fail
+``STATUS`` bits 2 and 3          0                 the BIST has ended before ``test_mode`` falls
+Every fifth word of RXFB0,       as written        both macro enables are 0 in test mode, so no macro is written
+RXFB1, TXFB0 and TXFB1                             (specification 8.1, interface 8)
+===============================  ================  =====================================================================
+
+No port shows the test-mode read data of the table in specification 8.1.
+A read register loads only when its ``read_pending_q`` is 1, and that
+flip-flop's D input is 0 in test mode, so in the RTL, which has no scan
+chains, no read in test mode reaches a read register. The values of the
+functional and BIST pins outside an access are not specified either, so the
+bench could not predict the parity bits even if one were captured. Mutant 28
+therefore stays a survivor. ``make read_select_test`` catches it at the
+wrapper's ports. Mutant 7 lets the BIST in test mode write RXFB0 through its
+BIST port, and the run sees it as zeros in RXFB0.
+
+Each mutant was applied by hand to a scratch copy of the RTL, in the whole
+module and so in every wrapper of it. The run was built with the sign-off
+bench's Verilator flags. The design passed, mutant 7 failed in the step
+after test mode and mutant 28 passed. The first lines of the failing run
+were these.
+
+.. code-block:: text
+
+   ERROR testmode/after test mode at 539537.7 ns: RXFB0 word 0 after a BIST in test mode
+         is 0x00000000, expected 0x7968ed70 (mask 0xffffffff)
+   ERROR testmode/after test mode at 545245.1 ns: TXFB0 word 0 after a BIST in test mode
+         is 0x00000000, expected 0x7968ed70 (mask 0xffffffff)
+   BENCH FAIL: 16 errors in run testmode
+
+The runs ``signoff run signoff/roscoff.toml -j 4 --only design,bench,coverage``
+and ``--only design,bench,mutants``, each with its own output folder, on
+commit 617993b (the RTL and ``signoff/`` of commit e1b6a65) gave these lines.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 118 s
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 110 s
+   FAIL  mutants      2 of 3 items passed, 512 s
+           fail pending/all: nothing fails under the pending row roscoff:mutants:all: remove the row
+
+The mutants check fails only on the pending row, which no longer has a
+failing item under it. The figures of the two runs are given below. The draw
+of commit 54131bd caught 25 of 30 in the 'all' draw, and the draw did not
+move. The survivors are now 1, 11, 28 and 32 in the 'all' draw (1, 11 and 32
+are release 1.0's 1, 10 and 31 of section 2) and 92 and 101 in the control
+draw.
+
+==========================================  ==============================================
+Figure                                      Commit 617993b
+==========================================  ==============================================
+Mutants caught, all                         26 of 30 (86.7%, 3 others proved equivalent)
+Mutants caught, control                     18 of 20 (90%, 3 others proved equivalent)
+Lines covered                               99.4% (1,525 of 1,534)
+Branches covered                            99.0% (708 of 715)
+Simulation time of the twelve runs          12.3 s
+``testmode`` run                            0.3 s, 625 us simulated
+==========================================  ==============================================
+
+In the 'all' draw mutant 7 is caught by ``test=testmode`` with four errors,
+RXFB0 words 0, 5, 10 and 15 read as 0. Times are the Verilator wall times of
+the logs of the sign-off ``bench`` check. The gate-level check ``gatesim``
+was not run.
