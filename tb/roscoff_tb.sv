@@ -484,8 +484,9 @@ module roscoff_tb;
       timing_fault("DAC or epoch_out changed between clk edges");
   end
 
+  // spi_cs_n has no reset term in test mode
   always @(spi_miso) begin
-    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0 && rst_n)
+    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0 && rst_n && !test_mode)
       fail("spi_miso is not 0 while spi_cs_n is high");
   end
 
@@ -2912,6 +2913,131 @@ module roscoff_tb;
   endtask
 
   // ===========================================================================
+  // Run: testmode
+  // ===========================================================================
+
+  // In test mode the frame logic runs on clk and its spi_cs_n reset term is
+  // gated off, so only rst_n starts a frame. Each frame here begins with
+  // rst_n at its minimum length, and its edges are the 56 clk edges after the
+  // release. spi_cs_n stays high throughout.
+  task automatic test_mode_frame(input bit read, input logic [14:0] address, input logic [31:0] write_data,
+                                 output logic [31:0] read_data, output longint commit_edge);
+    logic [55:0] frame;
+    logic        sampled;
+    while (spi_busy || spi_cs_n !== 1'b1)
+      #(7.0);
+    spi_busy  = 1'b1;
+    frame     = {read, address, 8'($urandom), read ? 32'($urandom) : write_data};
+    read_data = '0;
+
+    // rst_n low for four cycles, released in the low half of clk
+    @(tick);
+    #(clk_period * 0.6);
+    rst_n     = 1'b0;
+    test_mode = 1'b1;
+    spi_mosi  = frame[55];
+    repeat (4) @(tick);
+    #(clk_period * 0.6);
+    rst_n        = 1'b1;
+    release_edge = edge_number;
+
+    // edge e samples the bit launched half a cycle after edge e - 1
+    for (int e = 1; e <= 56; e++) begin
+      sampled = spi_miso;
+      @(tick);
+      if (read && e >= 25)
+        read_data[56 - e] = sampled;
+      else if (sampled !== 1'b0)
+        fail($sformatf("spi_miso is %b at edge %0d of a test-mode %s frame", sampled, e, read ? "read" : "write"));
+      #(clk_period * 0.5);
+      spi_mosi = (e < 56) ? frame[55 - e] : 1'b0;
+    end
+    commit_edge = edge_number;
+    if (edge_number != release_edge + 56)
+      fail($sformatf("bench timing: test-mode frame ended on edge %0d, planned %0d", edge_number, release_edge + 56));
+    if (spi_miso !== 1'b0)
+      fail("spi_miso not back to 0 after edge 56 of a test-mode frame");
+    spi_busy = 1'b0;
+  endtask
+
+  // Test mode is left with rst_n high, so that BIST_STATUS and the pending
+  // bits, which only rst_n clears, can be read in functional mode.
+  task automatic leave_test_mode();
+    @(tick);
+    #(clk_period * 0.6);
+    test_mode = 1'b0;
+  endtask
+
+  // Every fifth word of the four frame buffers against the words sent
+  task automatic expect_frame_words(input string when);
+    logic [31:0] data;
+    for (int w = 0; w < 16; w += 5) begin
+      for (int side = 0; side < 2; side++) begin
+        reg_read(rx_address(side, w), data);
+        check_word($sformatf("RXFB%0d word %0d %s", side, w, when), data, tx_words[side][w]);
+        reg_read(tx_address(side, w), data);
+        check_word($sformatf("TXFB%0d word %0d %s", side, w, when), data, tx_words[side][w]);
+      end
+    end
+  endtask
+
+  // The macros keep their contents in test mode, since both enables are held
+  // low, and a read register loads only after a read_pending_q of 1, which no
+  // read in test mode gives. A BIST in test mode therefore compares every
+  // read with a word that never changes, and every macro fails one of its r0
+  // and r1 elements.
+  task automatic run_testmode();
+    logic [31:0] data;
+    longint      commit;
+    longint      ready;
+    int          mark;
+
+    watchdog_us = 1500.0;
+    bring_up(SOURCE_RANDOM);
+
+    // The zero frame after the reset fills RXFB0 and TXFB1 fills RXFB1.
+    // RXFB0 is released in time for the third frame, TXFB0 committed during
+    // the second, and RXFB0 then holds TXFB0's frame.
+    step("frames in all four buffers");
+    reg_write(REG_FRAME_WORDS, 32'd16);
+    reg_write(REG_CONTROL, LOOPBACK | DECODER_EN);
+    reg_write(REG_IRQ_ENABLE, IRQ_RX_FRAME_READY);
+    write_tx(0, 0, 16, 0);
+    write_tx(1, 0, 16, 1);
+    quiet(1400);
+    reg_write(REG_SOFT_RESET, 32'h1);
+    reg_write(REG_TX_COMMIT, 32'h1);
+    clear_irqs();
+    mark = irq_rises;
+    wait_irq_since(mark, 6000, ready, "rx_frame_ready of the zero frame");
+    reg_write(REG_TX_COMMIT, 32'h1);
+    reg_write(REG_RX_RELEASE, 32'h1);
+    wait_cycles(6000);
+    expect_frame_words("before test mode");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    timing_checks = 1'b0;
+
+    // At clk rate edges 16 to 22 are six cycles, less than a frame-buffer
+    // read takes, so the reply is the late word.
+    step("frame-buffer read in test mode");
+    test_mode_frame(1'b1, tx_address(1, 2), 32'h0, data, commit);
+    check_word("TXFB1 word 2 read in test mode", data, DATAPATH_BUSY_WORD);
+
+    step("BIST in test mode");
+    test_mode_frame(1'b0, REG_BIST_CONTROL, 32'h1, data, commit);
+    wait_until_edge(commit + 10400);
+    leave_test_mode();
+    wait_cycles(20);
+
+    step("after test mode");
+    expect_reg(REG_BIST_STATUS, 32'h0000_7F03, 32'hFFFF_FFFF, "BIST_STATUS after a BIST in test mode");
+    expect_reg(REG_IRQ_PENDING, IRQ_BIST_DONE, IRQ_BIST_DONE, "IRQ_PENDING.bist_done after a BIST in test mode");
+    expect_reg(REG_STATUS, 32'h0, 32'h0C, "STATUS: no BIST and no datapath reset after test mode");
+    expect_frame_words("after a BIST in test mode");
+    print_figures_common();
+  endtask
+
+  // ===========================================================================
   // Run: resets
   // ===========================================================================
 
@@ -3457,6 +3583,7 @@ module roscoff_tb;
       "strobe":      run_strobe();
       "bist":        run_bist();
       "framebuf":    run_framebuf();
+      "testmode":    run_testmode();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
