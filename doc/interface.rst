@@ -439,12 +439,21 @@ and 64 for ``u_tb``, and the pins are those of the wrapper's macro.
 ===========  =========================================================================
 Bit          Test-mode read data
 ===========  =========================================================================
-W/2 - 1      ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_MEN``, ``A_WEN``,
-             ``A_REN`` and ``A_ADDR``
-W/2          ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_BIST_EN``,
-             ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and ``A_BIST_ADDR``
+W/2 - 1      ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of the functional enable
+             request, ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR``
+W/2          ``A_DIN ^ A_BIST_DIN`` of the bit, ^ the parity of ``A_BIST_EN``, the
+             BIST enable request, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and
+             ``A_BIST_ADDR``
 Each other   ``A_DIN[k] ^ A_BIST_DIN[k]``
 ===========  =========================================================================
 
-``A_MEN`` and ``A_BIST_MEN`` are 0 in test mode. With ``test_mode`` at 0 the
-read register takes the macro output as in functional use.
+The enable requests are the wrapper's enables ahead of the ``test_mode``
+gate (specification 8.1). ``A_MEN`` and ``A_BIST_MEN`` are 0 in test mode,
+so each parity bit shows its request. With ``test_mode`` at 0 the read
+register takes the macro output as in functional use.
+
+A BIST started over SPI while ``test_mode`` is 1 reaches no macro, since
+both enables are 0. It writes nothing, every compare sees a read register
+that holds, and at its end ``BIST_STATUS`` reads 0x0000_7F03 (done, fail
+and all seven macros failed) and ``bist_done`` is set. The SRAM contents
+are kept.

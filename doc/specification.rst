@@ -828,7 +828,11 @@ pins tied low and are not scan flip-flops.
 ---------
 
 The memory BIST runs in functional mode from SPI (section 8.2). The ``bist``
-mode times the SRAM BIST ports with ``A_BIST_EN`` at 1.
+mode times the SRAM BIST ports with ``A_BIST_EN`` at 1. A BIST started while
+``test_mode`` is high reaches no macro, since both enables are held at 0,
+and the read registers hold. It writes nothing, every compare fails, and
+``BIST_STATUS`` ends at 0x0000_7F03 with ``bist_done`` set. The memory
+contents are kept.
 
 11 Latency summary
 ==================

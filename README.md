@@ -46,7 +46,7 @@ yet:
 | Clock leaves split at macros, buffer at the clock pad | built, not yet signed off | trial `t20-tree`: three correlator leaves split at ACQ0, a `sg13g2_buf_16` beside each clock pad, 1,148 clock buffers, every tree pin below the pad buffers at most 141.6 ps at the slow corner on global-route parasitics |
 | Clock slew at every tree pin, every corner and mode | open | the pad's own `p2c` output cannot fall faster than 208 ps at the slow corner (210.6 ps at global route in `t20-tree`), and the buffer input beside it reads 158.1 ps, over the 150 ps limit; `make clock_slew` fails on them |
 | Clock skew | open against the target | 0.636 ns at the slow corner on the tree step's placement parasitics (`t20-tree`), under the 0.7 ns limit and over the 0.5 ns target; release 1.1 read 0.514 ns |
-| Mutants | open | 25 of 30 caught (bar 26): two new survivors in the test-mode bypass, which no port-level run reaches; `read_select_test` catches both |
+| Mutants | at the bar | 26 of 30 caught (bar 26) with the bench run `testmode` (`runs/bench-mutants.rst` section 5), which catches mutant 7; survivor 28 changes only the bypass word, which no port shows without a scan load, and `read_select_test` catches it; survivors 1, 11 and 32 are argued, not proved |
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
