@@ -1071,7 +1071,13 @@ utl::info FLW 42 "$removed cells of the separate tree removed"
 # The pad's output slew grows with its load: over 400 ps at the slow corner
 # into the 836 um to the core centre in run signoff-7. The repeaters are
 # nodes for the taps below, earlier than the root.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+#
+# The buffer is an sg13g2_buf_8. Behind an sg13g2_buf_16 on the trial
+# placement, the pad's output fell in 210 ps and the buffer's input in
+# 158 ps at the slow corner, and with the smaller input 195 ps and 147 ps,
+# while its own loads still saw about 100 ps. The pad alone cannot fall
+# faster than 208 ps into the smallest load of its table.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set core [$block getCoreArea]
 set pad_nets {}
 foreach clock [all_clocks] {
