@@ -50,6 +50,7 @@ t20-taps    (5)       sign-off     -0.200    -0.479    +0.074     0         0   
 t20-place   bf9ed79   placement    -1.09     -1.09     --         --        --     --
 t20-grt     bf9ed79   global rte   +0.15     0.000     +0.10      0         --     --
 t20-tree    3b9a7ff   global rte   +0.095    0.000     +0.100     0         --     --
+t20-pad     565a9a4   global rte   +0.180    0.000     +0.102     0         --     --
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -109,4 +110,5 @@ corner of ``func``, and its DRC column is the router's count. Trials
 with ideal clocks, and the global-route slack the flow's estimate; the hold
 column of ``t20-grt`` is the tree stage's. ``t20-tree`` is the release 2.0
 tree on the same placement (``trial-2.0.rst`` section 5), 8 threads, with
-the flow's figures after repair at global route.
+the flow's figures after repair at global route; ``t20-pad`` the same with
+the smaller pad buffers (section 6).

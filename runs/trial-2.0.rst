@@ -192,5 +192,37 @@ clock pins, the search code generator on a repeated wire, and RXFB0's
 read-side registers in the north band. Release 1.1 measured 0.514 ns on
 its extraction.
 
-The tree was merged into the main line with these figures, and the
-release 2.0 sign-off run builds it.
+The tree was merged into the main line with these figures.
+
+6 Smaller pad buffers
+=====================
+
+The buffer inputs beside the pads in section 5 (158.1 and 155.6 ps) are
+tree pins over the limit, and they see the pad's slow fall through the
+buffer's own input load. On the global-route database of section 5, an
+estimate with placement parasitics (not committed) swapped both pad buffers
+to smaller cells and read the slow-corner slews below, in ps.
+
+=================  ==========  ============  ============  ===========
+Pad buffer         ``p2c``     buffer input  buffer output  its loads
+=================  ==========  ============  ============  ===========
+``sg13g2_buf_16``  210.0       157.7         59.5           59.5-63.6
+``sg13g2_buf_8``   195.3       146.5         97.6           97.6-100.4
+``sg13g2_buf_4``   189.5       142.2         175.3          175.3-176.9
+``sg13g2_buf_2``   188.1       141.1         329.2          329.2-330.0
+=================  ==========  ============  ============  ===========
+
+``sg13g2_buf_8`` is the only size with both sides under 150 ps, and the tree
+script now places it (commit 565a9a4). Trial ``t20-pad`` built the tree and
+routed globally on the same placement (8 threads)::
+
+    [INFO FLW-0062] Clock tree slew on global-route parasitics: 8752 pins, worst 141.6 ps at
+      clkbuf_0_u_core.spi_clock/A; pad nets clkpad_clk/A 146.1 ps, clkpad_spi_sclk/A 144.8 ps,
+      pad_clk/p2c 194.8 ps, pad_spi_sclk/p2c 193.1 ps
+    [INFO GRT-0018] Total wirelength: 3385252 um
+
+Setup was +0.180 ns and hold +0.102 ns after repair at global route, with no
+overflow. Only the pads' own outputs stay over 150 ps, and only at the slow
+corner: the kit's ``sg13g2_IOPadIn`` falls in at least 208 ps into 24 fF
+there (132 ps typical, 85 ps fast), and about 195 ps into the buffer's
+input. Run ``signoff-8`` builds this commit.

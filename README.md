@@ -30,9 +30,9 @@ make signoff`), which holds its ECO stage and configuration.
 What release 2.0 has so far, from the trials of `runs/trial-2.0.rst`
 (the taps trial of commit 611390f to the final database; the combined
 changes of commit bf9ed79 through global route; the release 2.0 clock tree
-of commit 3b9a7ff on that placement through global route; the proof and the
+of commits 3b9a7ff and 565a9a4 on that placement through global route; the proof and the
 wrapper test as run on the current commit). The release run `signoff-8` of
-commit 55c81ee, the first `make signoff` of release 2.0, has not finished
+commit 565a9a4, the first `make signoff` of release 2.0, has not finished
 yet:
 
 | Item | State | Figure |
@@ -42,9 +42,9 @@ yet:
 | Bypass taps on the macro pin nets | done | trial to the final netlist: 697 of 697 pins and 14 of 14 enable requests observed, no flip-flop masked; one pin or one request cut is named alone |
 | Spare cells | done | 65 groups, 845 cells, 13,091 um2, farthest cell 145 um from a group; `check_floorplan` rule and `check_floorplan_bad` in CI |
 | Utilization | measured on a trial placement | 52.97% with spares, 52.55% without, 52.1% at the freeze |
-| Setup at global route | trial `t20-tree` (flow estimate) | +0.095 ns after repair with the release 2.0 tree, +0.15 ns with release 1.0's (release 1.0: +0.29 ns), no overflow; the trial to the final database before the select buffers missed by 0.20 ns |
+| Setup at global route | trial `t20-pad` (flow estimate) | +0.180 ns after repair with the release 2.0 tree, +0.15 ns with release 1.0's (release 1.0: +0.29 ns), no overflow; the trial to the final database before the select buffers missed by 0.20 ns |
 | Clock leaves split at macros, buffer at the clock pad | built, not yet signed off | trial `t20-tree`: three correlator leaves split at ACQ0, a `sg13g2_buf_16` beside each clock pad, 1,148 clock buffers, every tree pin below the pad buffers at most 141.6 ps at the slow corner on global-route parasitics |
-| Clock slew at every tree pin, every corner and mode | open | the pad's own `p2c` output cannot fall faster than 208 ps at the slow corner (210.6 ps at global route in `t20-tree`), and the buffer input beside it reads 158.1 ps, over the 150 ps limit; `make clock_slew` fails on them |
+| Clock slew at every tree pin, every corner and mode | open at the pads' own outputs | with an `sg13g2_buf_8` beside each pad (`t20-pad`), every tree pin reads at most 146.1 ps at the slow corner on global-route parasitics; the pads' `p2c` outputs read 194.8 and 193.1 ps there, since the kit's input pad falls in no less than 208 ps into its smallest table load (132 ps typical), and `make clock_slew` fails on those two pins at the slow corner |
 | Clock skew | open against the target | 0.636 ns at the slow corner on the tree step's placement parasitics (`t20-tree`), under the 0.7 ns limit and over the 0.5 ns target; release 1.1 read 0.514 ns |
 | Mutants | at the bar | 26 of 30 caught (bar 26) with the bench run `testmode` (`runs/bench-mutants.rst` section 5), which catches mutant 7; survivor 28 changes only the bypass word, which no port shows without a scan load, and `read_select_test` catches it; survivors 1, 11 and 32 are argued, not proved |
 
