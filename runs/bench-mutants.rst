@@ -50,7 +50,8 @@ constant input bounds every correlator's peak) and a stuck transmit commit
 
 The survivors of the draw after section 4 are listed below with the reason
 each one survives. They change no port in any reachable state, by the
-reasoning given; none of them was proved by a tool. Mutant 12
+reasoning given; none of them was proved by a tool here. Section 6 proves
+three of them and lists two as unproved. Mutant 12
 (``pair_last_q`` in ``peak_search`` never reset) is set aside by the tool in
 that draw.
 
@@ -297,3 +298,131 @@ In the 'all' draw mutant 7 is caught by ``test=testmode`` with four errors,
 RXFB0 words 0, 5, 10 and 15 read as 0. Times are the Verilator wall times of
 the logs of the sign-off ``bench`` check. The gate-level check ``gatesim``
 was not run.
+
+6 Survivors by proof
+====================
+
+Design review row P4 asks for each survivor to be proved equivalent by a
+tool or listed as unproved. The survivors of the draw of commit 617993b are
+1, 11 and 32 in the 'all' draw and 92 and 101 in the control draw (28 is
+caught by ``make read_select_test``). They are release 1.0's 1, 10, 31, 92
+and 101 of section 2, as their descriptions in the draw show.
+
+``make mutant_proofs`` runs the proofs in ``tests/mutant_proofs``. Each one
+applies its mutant to a copy of the RTL as a patch, reads both with
+``read_slang``, joins them in a miter (``miter -equiv``) or a shared copy, and
+runs SymbiYosys on ``abc pdr``, with counterexamples replayed by
+``yosys-smtbmc`` on z3. ``multiclock on`` models ``clk`` and ``rst_n`` as free
+inputs on the formal step, so the resets stay asynchronous, and every
+flip-flop starts from an arbitrary value with ``rst_n`` low in the first step.
+A Q-pin inversion of the draw reaches every reader of the flip-flop,
+including its own hold path, as in the draw's netlist. No sum in these proofs
+is 64 bits wide. The widest are the 32-bit sums of the carrier loop.
+
+=====  ======  ===========================================  ===================================================  ==============  ==========
+No.    1.0     Mutant                                       Scope and environment                                Result          Run time
+=====  ======  ===========================================  ===================================================  ==============  ==========
+1      1       ``proportional_q`` bit 27 inverted at Q      ``carrier_loop`` ports, with ``dump`` never high at  proved          43 s
+                                                            two clk edges in a row
+\      \       environment of mutant 1                      ``ranging_code`` (restart tied low as in             proved          1 s
+                                                            ``roscoff_core``) driving ``tracking_channel``:
+                                                            its ``dump`` is never high at two edges in a row
+92     92      ``shift_count_q`` bit 6 inverted at Q        ``dump_serializer`` ports, 30 correlators, no        proved          60 s
+                                                            assumption
+11     10      ``ratio_commit`` never reset                 ``ratio_commit`` of ``register_file`` behind         proved          2 s
+                                                            ``u_sys_reset_sync`` equals the RTL's whenever
+                                                            ``sys_rst_n`` is high, ``test_mode`` free, one clk
+                                                            edge inside each ``rst_n`` pulse
+32     31      first stage of the system reset stuck at 1   not built                                            unproved        \-
+101    101     TXFB0 LEAVING guard compare inverted         not built                                            unproved        \-
+=====  ======  ===========================================  ===================================================  ==============  ==========
+
+The run of ``make mutant_proofs`` gave these lines.
+
+.. code-block:: text
+
+   MUTANT PROOF mutant1 PASS as expected, 43 s
+   MUTANT PROOF dump_spacing PASS as expected, 1 s
+   MUTANT PROOF mutant92 PASS as expected, 60 s
+   MUTANT PROOF mutant11 PASS as expected, 2 s
+   MUTANT PROOFS PASS: 4 of 4 good cases as expected
+
+Mutant 1 is not equivalent at the module's ports in general. Without the
+``dump`` assumption the same proof finds a counterexample with two dumps in a
+row, and the assumption is then proved on the logic that drives
+``track_dump``. Both sides of it see the same ``dp_rst_n``, and the driving
+logic takes nothing from the carrier loop, so the two proofs compose.
+
+Mutant 11 rests on the reset. The mutant's flip-flop has the RTL's next-state
+logic and no reset, and it has no reader inside ``register_file``. The proof
+therefore keeps one copy of the register file with both flip-flops side by
+side. While ``sys_rst_n`` is low the two may differ. The readers of
+``ratio_commit`` are the divider start and ``commit_accepted`` in
+``turnaround``, which feed flip-flops on ``sys_rst_n`` only (the divider,
+``pending_q``, ``ratio_factor``) and ``ratio_applied``, which feeds
+``irq_pending_q`` of the register file, also on ``sys_rst_n``. That step was
+read from the RTL and not proved. The assumed reset length, one rising clk
+edge with ``rst_n`` low before and after it, is weaker than the
+specification's 4 cycles. Without it (the bad run below) the mutant keeps its
+power-up value through a reset in test mode, where ``sys_rst_n`` follows the
+pad. Two wider proofs of mutant 11 ran out of time at 900 s each on
+``abc pdr``: a miter of two copies of the register file, the system reset
+synchronizer and ``turnaround``, and one copy of the register file driving two
+copies of ``turnaround`` with the ratio outputs compared.
+
+``make mutant_proofs_bad`` runs each proof on an observable change or without
+its environment assumption, and expects a counterexample from each. It gave
+these lines.
+
+.. code-block:: text
+
+   MUTANT PROOF mutant1_bad FAIL as expected, 18 s, counterexample at carrier_loop_proof.sv:31.13-31.30 step 10
+   MUTANT PROOF mutant1_free FAIL as expected, 15 s, counterexample at carrier_loop_proof.sv:31.13-31.30 step 10
+   MUTANT PROOF dump_free FAIL as expected, 1 s, counterexample at dump_spacing_proof.sv:36.13-36.42 step 6
+   MUTANT PROOF mutant92_bad FAIL as expected, 27 s, counterexample at miter_proof.sv:20.13-20.30 step 122
+   MUTANT PROOF mutant11_free FAIL as expected, 2 s, counterexample at ratio_commit_proof.sv:57.28-57.72 step 1
+   MUTANT PROOF mutant11_bad FAIL as expected, 2 s, counterexample at ratio_commit_proof.sv:57.28-57.72 step 11
+   MUTANT PROOF mutant32 FAIL as expected, 1 s, counterexample at miter_proof.sv:20.13-20.30 step 2
+   MUTANT PROOFS PASS: 7 of 7 bad cases as expected
+
+=================  =========================================================================
+Case               Input
+=================  =========================================================================
+``mutant1_bad``    bit 27 of ``proportional_q`` inverted only where the correction adds it
+``mutant1_free``   mutant 1 without the ``dump`` assumption
+``dump_free``      the ``dump`` proof with ``restart`` of ``ranging_code`` left free
+``mutant92_bad``   bit 6 of ``shift_count_q`` inverted only in the end-of-window compare
+``mutant11_free``  mutant 11 without the reset-length assumption
+``mutant11_bad``   the second flip-flop of mutant 11 loading on a RATIO_M write instead
+``mutant32``       mutant 32 at the ports of ``reset_sync``
+=================  =========================================================================
+
+An inversion of bit 5 of ``shift_count_q`` at Q, tried first as the bad input
+of mutant 92, was proved equivalent as well. The count then shows its true
+value on every odd step, and the end compare at 59 falls on an odd step.
+
+Mutants 32 and 101 stay unproved. Both change their own module's ports, so
+only a wider scope can hold the claim of section 2.
+
+- Mutant 32 releases ``sys_rst_n`` at the first clk edge after ``rst_n`` rises
+  instead of the second. The ``mutant32`` case above shows the difference at
+  the ports of ``reset_sync``. The claim needs the whole ``sys_rst_n`` domain
+  (register file, SPI receiver, reset counter, ratio logic, ``mbist``, the
+  seven SRAM wrappers) to map its reset state onto itself at that extra edge,
+  with the datapath still in reset and no SPI request pending, since
+  ``rst_n`` is released with ``spi_cs_n`` high. No proof of that was built.
+- Mutant 101 inverts the guard compare of the LEAVING state of ``u_txfb0``'s
+  BIST switch. In the draw's netlist that compare sets both ``state_q`` and
+  ``quiet_q``, so the switch returns to FUNCTIONAL and drops ``quiet_q`` after
+  the first guard cycle instead of the third, in the cycle after
+  ``A_BIST_EN`` falls. The wrapper then passes a functional ``men`` to the
+  macro inside the guard window, so its ports change unless the frame
+  buffers hold ``men`` low until the datapath reset ends, two edges after
+  ``bist_busy`` falls. A proof needs ``mbist``, ``reset_control``, the
+  datapath reset synchronizer, ``frame_buffers`` and the wrapper with its
+  macro as a black box. It was not built and was not run.
+
+In the last runs the good set took 1 min 45 s and the bad set 1 min 7 s, one
+process each. Under a heavier load of the machine the good set took
+2 min 46 s, most of it in ``mutant1`` (43 to 106 s over the runs). Neither
+target is part of ``make test``.
