@@ -820,6 +820,18 @@ cannot fall faster than 208 ps at the slow corner.
      - Windows of every mode are measured on the release database inside
        ``make signoff``.
      - ``port_windows`` in the release run
+   * - P4
+     - The mutant survivors are argued unobservable by reasoning only, and
+       none is proved.
+     - minor
+     - Survivors 1, 11 and 92 of the release 2.0 draw are proved from reset
+       with sby (11 at the register file's ``ratio_commit`` output, its
+       readers' reset read from the RTL). 32 and 101 need the whole system
+       reset domain or the BIST control with the frame buffers, and stay
+       unproved. Mutant 7 is caught by the bench run ``testmode``, and 28
+       by ``make read_select_test``.
+     - ``make mutant_proofs`` and ``mutant_proofs_bad`` (not in ``make
+       test``)
    * - S2
      - The hold guard of the ECO's repair rounds was never exercised,
        because no round was needed.
