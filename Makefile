@@ -303,24 +303,6 @@ release_equiv_bad:
 	@echo "release_equiv_bad PASS: the proof fails on the A_MEN net of the six 1024x32 wrappers"
 
 # ------------------------------------------------------------------------------
-# Surviving mutants by proof
-# ------------------------------------------------------------------------------
-
-MUTANT_PROOFS_DIR = $(BUILD_DIR)/mutant_proofs
-
-.PHONY: mutant_proofs mutant_proofs_bad
-
-# Mutants 1, 11 and 92 of the sign-off draw against the RTL, from reset. The
-# proofs take 2 to 3 minutes, so make test does not run them.
-mutant_proofs:
-	MUTANT_PROOFS_DIR=$(MUTANT_PROOFS_DIR)/good MUTANT_PROOFS_SET=good tests/mutant_proofs/mutant_proofs.sh
-
-# The same proofs on observable changes and without their environment
-# assumptions must each end in a counterexample.
-mutant_proofs_bad:
-	MUTANT_PROOFS_DIR=$(MUTANT_PROOFS_DIR)/bad MUTANT_PROOFS_SET=bad tests/mutant_proofs/mutant_proofs.sh
-
-# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

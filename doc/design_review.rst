@@ -830,8 +830,8 @@ cannot fall faster than 208 ps at the slow corner.
        reset domain or the BIST control with the frame buffers, and stay
        unproved. Mutant 7 is caught by the bench run ``testmode``, and 28
        by ``make read_select_test``.
-     - ``make mutant_proofs`` and ``mutant_proofs_bad`` (not in ``make
-       test``)
+     - ``make mutant_proofs`` and ``mutant_proofs_bad`` of commit a3b9a59
+       (``runs/bench-mutants.rst`` section 6)
    * - S2
      - The hold guard of the ECO's repair rounds was never exercised,
        because no round was needed.

@@ -308,7 +308,15 @@ tool or listed as unproved. The survivors of the draw of commit 617993b are
 caught by ``make read_select_test``). They are release 1.0's 1, 10, 31, 92
 and 101 of section 2, as their descriptions in the draw show.
 
-``make mutant_proofs`` runs the proofs in ``tests/mutant_proofs``. Each one
+The proofs are in ``tests/mutant_proofs`` of commit a3b9a59, with the make
+targets ``mutant_proofs`` and ``mutant_proofs_bad``. They were run there and
+again on the tree of commit 596aea1 (good set 2 min 18 s, bad set 1 min 40 s,
+same pass lines). They are not on the main line at present: the release 2.0
+run ``signoff-8`` is of commit 565a9a4, after which only documents, run
+records and ``signoff/pending`` change, so the scripts join the main line
+after that release (``git checkout a3b9a59 -- tests/mutant_proofs`` and the
+Makefile section of that commit bring them back). ``make mutant_proofs`` runs
+the proofs. Each one
 applies its mutant to a copy of the RTL as a patch, reads both with
 ``read_slang``, joins them in a miter (``miter -equiv``) or a shared copy, and
 runs SymbiYosys on ``abc pdr``, with counterexamples replayed by

@@ -46,7 +46,7 @@ yet:
 | Clock leaves split at macros, buffer at the clock pad | built, not yet signed off | trial `t20-tree`: three correlator leaves split at ACQ0, a `sg13g2_buf_16` beside each clock pad, 1,148 clock buffers, every tree pin below the pad buffers at most 141.6 ps at the slow corner on global-route parasitics |
 | Clock slew at every tree pin, every corner and mode | open at the pads' own outputs | with an `sg13g2_buf_8` beside each pad (`t20-pad`), every tree pin reads at most 146.1 ps at the slow corner on global-route parasitics; the pads' `p2c` outputs read 194.8 and 193.1 ps there, since the kit's input pad falls in no less than 208 ps into its smallest table load (132 ps typical), and `make clock_slew` fails on those two pins at the slow corner |
 | Clock skew | open against the target | 0.636 ns at the slow corner on the tree step's placement parasitics (`t20-tree`), under the 0.7 ns limit and over the 0.5 ns target; release 1.1 read 0.514 ns |
-| Mutants | at the bar | 26 of 30 caught (bar 26) with the bench run `testmode` (`runs/bench-mutants.rst` section 5), which catches mutant 7; survivor 28 changes only the bypass word, which no port shows without a scan load, and `read_select_test` catches it; survivors 1, 11 and 92 are proved from reset by `make mutant_proofs` (11 at the register file's output only), 32 and 101 are argued, not proved |
+| Mutants | at the bar | 26 of 30 caught (bar 26) with the bench run `testmode` (`runs/bench-mutants.rst` section 5), which catches mutant 7; survivor 28 changes only the bypass word, which no port shows without a scan load, and `read_select_test` catches it; survivors 1, 11 and 92 are proved from reset by the proof scripts of commit a3b9a59 (11 at the register file's output only), 32 and 101 are argued, not proved |
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
@@ -142,8 +142,9 @@ fence in trial `fp1` (`runs/trial-fp1.rst`). Hold at the SRAMs' data inputs
 rests on the SRAMs' Liberty hold times, so its margin is an estimate. The
 `bist` rows of the timing summary in `doc/integration.rst` are release 1.0's
 until the release 2.0 run measures them. Of the mutant survivors of the
-release 2.0 draw, 1, 11 and 92 are proved from reset by `make
-mutant_proofs` (11 at the register file's output only), and 32 and 101 are
+release 2.0 draw, 1, 11 and 92 are proved from reset by the proof scripts
+of commit a3b9a59, which join the main line after the release 2.0 run (11
+at the register file's output only), and 32 and 101 are
 argued unobservable and not proved (`runs/bench-mutants.rst` section 6,
 design review P4).
 
