@@ -171,8 +171,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_slew.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Timing ECO on the extracted routed design, in the router's session
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+# Timing and antenna ECOs on the routed design, in the router's session
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing
