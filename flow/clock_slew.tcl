@@ -173,12 +173,19 @@ if {[info exists ::env(CLOCK_SLEW_CORNER)]} {
     fail $pins
   }
 
-  # A net without parasitics from the SPEF would be timed with no wire.
-  set scene [sta::cmd_scene]
-  set rows  {}
+  # A net without parasitics from the SPEF would be timed with no wire. A
+  # tree cell whose output net has no load has no wire to extract: it is
+  # listed apart, and its pin is read at no load. Run signoff-8 had one.
+  set scene  [sta::cmd_scene]
+  set block  [ord::get_db_block]
+  set rows   {}
+  set idle   {}
   foreach entry $pins {
-    lassign $entry name cell driver
-    if {$driver && ![sta::parasitics_annotated [sta::find_pin $name] $scene]} {
+    lassign $entry name cell driver net_name
+    set net [$block findNet $net_name]
+    if {$driver && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend idle $name
+    } elseif {$driver && ![sta::parasitics_annotated [sta::find_pin $name] $scene]} {
       fail "the net driven by $name has no parasitics in $parasitics"
     }
     set slew [pin_slew $name]
@@ -194,6 +201,11 @@ if {[info exists ::env(CLOCK_SLEW_CORNER)]} {
   set result [open [setting CLOCK_SLEW_RESULT] w]
   foreach row [lsort -real -decreasing -index 2 $rows] {
     puts $result $row
+  }
+  close $result
+  set result [open [setting CLOCK_SLEW_RESULT].idle w]
+  foreach name $idle {
+    puts $result $name
   }
   close $result
   puts "[llength $rows] clock tree pins of clocks [lsort -unique $ports] read in mode $mode at $corner"
@@ -242,9 +254,19 @@ if {[info exists ::env(CLOCK_SLEW_DIR)]} {
       puts [format "%-6s %-16s %6d %6d %11.1f  %-40s %s" $mode $corner [llength $rows] $over \
               [expr {$slew * 1000}] $name $verdict]
       set worst($mode.$corner) [lrange $rows 0 [expr {max($worst_count, $over) - 1}]]
+      if {[file exists $result.idle]} {
+        set channel [open $result.idle]
+        set idle($mode.$corner) [split [string trim [read $channel]] \n]
+        close $channel
+      }
     }
   }
   puts $rule
+  foreach key [lsort [array names idle]] {
+    if {[llength $idle($key)] > 0} {
+      puts "$key: tree cells whose output drives no load, read at no load: [join $idle($key) {, }]"
+    }
+  }
   puts ""
   puts "Worst pins of each mode and corner (ps, edge, cell, pin):"
   foreach mode $modes {
