@@ -15,7 +15,7 @@ record of each run that decided something is in this folder
 ``route-1.rst``, ``signoff-route-1.rst``, ``route-2.rst``,
 ``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
 ``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``, ``eco1-trials.rst``,
-``signoff-6.rst``, ``signoff-7.rst``, ``trial-2.0.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-6.rst``, ``signoff-7.rst``, ``trial-2.0.rst``, ``signoff-8.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
@@ -51,6 +51,8 @@ t20-place   bf9ed79   placement    -1.09     -1.09     --         --        --  
 t20-grt     bf9ed79   global rte   +0.15     0.000     +0.10      0         --     --
 t20-tree    3b9a7ff   global rte   +0.095    0.000     +0.100     0         --     --
 t20-pad     565a9a4   global rte   +0.180    0.000     +0.102     0         --     --
+signoff-8   565a9a4   sign-off     +0.152    0.000     +0.056     0         0      768,690
+t20-ant     8b37965   detailed     +0.152    0.000     +0.049     --        --     --
 ==========  ========  ===========  ========  ========  =========  ========  =====  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -112,3 +114,9 @@ column of ``t20-grt`` is the tree stage's. ``t20-tree`` is the release 2.0
 tree on the same placement (``trial-2.0.rst`` section 5), 8 threads, with
 the flow's figures after repair at global route; ``t20-pad`` the same with
 the smaller pad buffers (section 6).
+
+(6) Run ``signoff-8`` (commit 565a9a4) is the first ``make signoff`` of release 2.0
+(``signoff-8.rst``): SIGNOFF FAIL on one antenna net and the ``tool:`` row,
+15 of 18 project steps passed. ``t20-ant`` is the antenna stage on its
+global-route database (``trial-2.0.rst`` section 7), with the router's
+extraction after the timing ECO.

@@ -226,3 +226,28 @@ overflow. Only the pads' own outputs stay over 150 ps, and only at the slow
 corner: the kit's ``sg13g2_IOPadIn`` falls in at least 208 ps into 24 fF
 there (132 ps typical, 85 ps fast), and about 195 ps into the buffer's
 input. Run ``signoff-8`` builds this commit.
+
+7 Antenna stage after routing
+=============================
+
+Run ``signoff-8`` failed sign-off's antenna check on ``net5356`` at
+``sram_pin_buffer731/A`` (Metal3 ratio 590.49, limit 200). The flow's log
+shows why its own repair did not clear it: five rounds each found the one
+net, added a diode and routed again, and the legalizer moved each diode up
+to 500 sites. The only diode left on the net stood at (1749, 739) um, beside
+another pin buffer of the same net 1,030 um away, and not on the failing
+gate's Metal3 run.
+
+Trial ``t20-ant`` ran the route stage of commit 8b37965 on the global-route
+database of ``signoff-8`` (8 threads). Detailed routing and the timing ECO
+repeated the run's figures (``routed, extracted: setup 0.151 ns, hold 0.053
+ns``, then 0.152 and 0.049 ns after the ECO round), and the new stage
+gave::
+
+    [INFO FLW-0117] antenna round 1: 1 gate pins over the ratio
+    [INFO FLW-0118] antenna_eco_1 beside sram_pin_buffer731/A, 16.3 um away
+    [INFO FLW-0121] no gate pin over the antenna ratio, 1 diodes added
+
+The route stage took 66 minutes against 61 in the run. The flow's checker
+is OpenROAD's, the one that sign-off ran here, but the trial went no
+further than routing, so sign-off has not judged it.

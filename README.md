@@ -15,44 +15,51 @@ The picture shows the routed chip of release 1.1, the flow's final image of
 the ECO's database, with the SRAMs, the supply mesh and the pad ring. Run
 `signoff-7` (commit 0a7867d) drew it byte for byte as run `signoff-6` did,
 under whose name it is kept. `runs/eco1-cells.png` shows the ECO's 1,019
-cells along the SRAMs' pin edges.
+cells along the SRAMs' pin edges. The release 2.0 layout of run `signoff-8`
+is `runs/signoff-8.png`, with its clock nets in `runs/signoff-8-clocks.png`.
 
 ## Status
 
 The main line is release 2.0 in progress: a base-layer respin that puts the
 SRAM test bypass of ECO 1 into the RTL, adds spare cells and rebuilds the
 clock leaves (specification 8.1, 10.2, 12.2 and 12.3; design review section
-9). No release 2.0 sign-off run has been made yet, so the targets table
-further down holds release 1.1's figures, from run `signoff-7` of commit
-0a7867d. Release 1.1 is built from that commit (`git checkout 0a7867d &&
-make signoff`), which holds its ECO stage and configuration.
+9). Its first release run, `signoff-8` of commit 565a9a4
+(`runs/signoff-8.rst`), gave SIGNOFF FAIL on one antenna net, with the
+`routing:top_layer` tool row open and every other sign-off check passed,
+and 15 of its 18 project steps passed. Release 2.0 is therefore not signed
+off, the hand-off stays release 1.1, and the targets table further down
+holds release 1.1's figures, from run `signoff-7` of commit 0a7867d.
+Release 1.1 is built from that commit (`git checkout 0a7867d && make
+signoff`), which holds its ECO stage and configuration.
 
-What release 2.0 has so far, from the trials of `runs/trial-2.0.rst`
-(the taps trial of commit 611390f to the final database; the combined
-changes of commit bf9ed79 through global route; the release 2.0 clock tree
-of commits 3b9a7ff and 565a9a4 on that placement through global route; the proof and the
-wrapper test as run on the current commit). The release run `signoff-8` of
-commit 565a9a4, the first `make signoff` of release 2.0, has not finished
-yet:
+The commits after 565a9a4 add the antenna stage after routing (8b37965,
+seen to work in trial `t20-ant` through routing only) and let the clock
+slew check list tree cells that drive no load (00df056), and change
+documents, run records and `signoff/pending`. None of them has been through
+a release run. The state of release 2.0, with figures from `signoff-8`
+unless the row names a trial or commit:
 
 | Item | State | Figure |
 |---|---|---|
 | Test bypass in the RTL, parity on the requests and the gated pins | done | `make read_select_test`: 3,248 vectors match the table; the copy without the request tap fails on exactly bit 15 (31 on TB) of each wrapper |
-| Function with `test_mode` and `scan_en` low equal to release 1.0 | done, in `make signoff` | `make release_equiv`: 14,268 of 14,268 points proved against commit 781e413; fails on a copy without the quiet term |
-| Bypass taps on the macro pin nets | done | trial to the final netlist: 697 of 697 pins and 14 of 14 enable requests observed, no flip-flop masked; one pin or one request cut is named alone |
-| Spare cells | done | 65 groups, 845 cells, 13,091 um2, farthest cell 145 um from a group; `check_floorplan` rule and `check_floorplan_bad` in CI |
-| Utilization | measured on a trial placement | 52.97% with spares, 52.55% without, 52.1% at the freeze |
-| Setup at global route | trial `t20-pad` (flow estimate) | +0.180 ns after repair with the release 2.0 tree, +0.15 ns with release 1.0's (release 1.0: +0.29 ns), no overflow; the trial to the final database before the select buffers missed by 0.20 ns |
-| Clock leaves split at macros, buffer at the clock pad | built, not yet signed off | trial `t20-tree`: three correlator leaves split at ACQ0, a `sg13g2_buf_16` beside each clock pad, 1,148 clock buffers, every tree pin below the pad buffers at most 141.6 ps at the slow corner on global-route parasitics |
-| Clock slew at every tree pin, every corner and mode | open at the pads' own outputs | with an `sg13g2_buf_8` beside each pad (`t20-pad`), every tree pin reads at most 146.1 ps at the slow corner on global-route parasitics; the pads' `p2c` outputs read 194.8 and 193.1 ps there, since the kit's input pad falls in no less than 208 ps into its smallest table load (132 ps typical), and `make clock_slew` fails on those two pins at the slow corner |
-| Clock skew | open against the target | 0.636 ns at the slow corner on the tree step's placement parasitics (`t20-tree`), under the 0.7 ns limit and over the 0.5 ns target; release 1.1 read 0.514 ns |
+| Function with `test_mode` and `scan_en` low equal to release 1.0 | done | `release_equiv`: 14,268 of 14,268 points proved against commit 781e413; `release_equiv_bad` fails on the six A_MEN nets |
+| Bypass taps on the macro pin nets | done | `scan_sim_final`: no flip-flop masked, 697 of 697 SRAM pins and 14 of 14 enable requests observed; `scan_cut` and `scan_cut_request` each name their one cut |
+| Spare cells | done | 65 groups, 845 cells, 13,091 um2; `check_floorplan` rule passed, `check_floorplan_bad` fails on exactly the four spare rules |
+| Utilization | done | 52.97% with spares, 52.55% without (bound 53%) |
+| Sign-off | open | SIGNOFF FAIL: antenna, `net5356` at `sram_pin_buffer731/A`, Metal3 ratio 590.49 against 200; the antenna stage of commit 8b37965 cleared it in trial `t20-ant` |
+| Setup and hold | below release 1.1 | +0.152 ns (slow) and +0.056 ns (fast, `shift`), against +0.165 and +0.062 ns |
+| Clock leaves split at macros, buffer at each clock pad | done | three correlator leaves split at ACQ0; an `sg13g2_buf_8` beside each clock pad |
+| Clock slew at every tree pin, every corner and mode | open at the slow corner | `make clock_slew` of commit 00df056 on the run's database: pads' `p2c` outputs 189.0 and 188.9 ps (the kit's input pad falls in no less than 208 ps into its smallest table load), `clktap_end_22/A` 155.5 ps, every other pin at most 141.7 ps; typical at most 119.9 ps, fast 80.9 ps. In the run the step stopped on two tree buffers that drive no load |
+| Clock skew and insertion | within the limits, over the skew target | slow 0.679 ns (target 0.5, limit 0.7), fast 0.316 ns; insertion at most 2.063 ns (limit 3.5) |
+| Clock pin slew, typical (sign-off) | done | 65.7 ps (release 1.1: 130.9 ps) |
 | Mutants | at the bar | 26 of 30 caught (bar 26) with the bench run `testmode` (`runs/bench-mutants.rst` section 5), which catches mutant 7; survivor 28 changes only the bypass word, which no port shows without a scan load, and `read_select_test` catches it; survivors 1, 11 and 92 are proved from reset by the proof scripts of commit a3b9a59 (11 at the register file's output only), 32 and 101 are argued, not proved |
+| IR drop, power | done (estimates) | VDD 0.30%, VSS 0.28%; 65.21 mW in the workload window |
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
 | 1.0 | 781e413 | `signoff-5` | first tape-out |
 | 1.1 | 0a7867d | `signoff-7` | release 1.0 with ECO 1 (SRAM read bypass in test mode) |
-| 2.0 | main, in progress | `signoff-8` running | bypass in the RTL, spare cells, clock leaves rebuilt |
+| 2.0 | main, in progress | `signoff-8` (565a9a4): SIGNOFF FAIL, one antenna net | bypass in the RTL, spare cells, clock leaves rebuilt |
 
 Release 1.1 is release 1.0 with ECO 1, which made the logic on both sides
 of the seven SRAMs testable by scan (`doc/eco1.rst`): while `test_mode` is
@@ -62,7 +69,7 @@ ECO was a patch to a copy of the frozen RTL and a stage on release 1.0's
 final database, signed off by its own configuration under the same locked
 limits. Both are in commit 0a7867d and have left the main line.
 
-The latest `make signoff` is run `signoff-7` of release 1.1 (commit
+The last `make signoff` of release 1.1 is run `signoff-7` (commit
 0a7867d, `runs/signoff-7.rst`), from a clean clone with the thread count
 pinned. It rebuilt release 1.0 byte-identical to runs `signoff-5` and
 `signoff-6`, then ran both branches, and every one of its 21 project steps
@@ -80,8 +87,9 @@ short of it. The command (version 1.6d) judged it again in this run with the
 same result.
 
 The figures below come from the `roscoff_eco1` half of run `signoff-7`
-unless the run column says otherwise; `runs/signoff.csv` holds the figures
-that both halves recorded, unchanged from run `signoff-6`.
+unless the run column says otherwise. `runs/signoff.csv` now holds the
+figures that run `signoff-8` recorded for release 2.0; release 1.1's are in
+that file at commit 0a7867d.
 `runs/signoff-6.rst` compares them with release 1.0.
 
 | Target | Limit | Measured | Run |
