@@ -729,13 +729,22 @@ Release 2.0 is a base-layer respin of the same chip (specification sections
 RTL, adds spare cells and rebuilds the clock leaves, and keeps the die, pads,
 clocks, modes and limits. Its plan was read against the requirements and the
 rest of the plan, looking for faults between the parts of the change, and was
-fixed as listed below. The release run that covers these rows has not been
-made yet, so the last column names the check that will cover each row.
-``runs/trial-2.0.rst`` records the trials so far. T1, T2, T3 and F1 are
-built and seen to work in trials. T4 and T5 are open: the new tree script
-split the leaves and met 150 ps below the pad buffers in a trial of its own,
-but stopped on the combined design, and the clock pad's own core-side output
-cannot fall faster than 208 ps at the slow corner.
+fixed as listed below. The last column names the check that covers each
+row. The first release run, ``signoff-8`` of commit 565a9a4
+(``runs/signoff-8.rst``), passed the checks of T1, T3, E1, F1 and S1, and
+T2's wrapper test passes in CI:
+``scan_sim_final`` observed 697 of 697 pins and 14 of 14 requests with no
+flip-flop masked, ``scan_cut`` and ``scan_cut_request`` failed on their one
+cut, the spare rule passed, ``release_equiv`` proved 14,268 of 14,268
+points, and ``port_windows`` measured ``func``, ``bist`` and ``shift``.
+T4 and T5 are open. The leaves at ACQ0 were split and every tree pin below
+the pad buffers met 150 ps at global route, but on the extraction at the
+slow corner one tap wire's last buffer read 155.5 ps, and the clock pads'
+own outputs read 189 ps, since the kit's input pad falls in no less than
+208 ps into the smallest load of its table. In that run the slew step itself stopped on
+two tree buffers that drive no load; the check of commit 00df056 reads
+them and gave the figures above. The run failed sign-off on one antenna
+net, which the stage of commit 8b37965 cleared in a trial through routing.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,9 @@ The hand-off is release 1.1, release 1.0 with ECO 1 (``eco1.rst``), which
 adds 1,019 cells at the SRAMs' pin edges and changes only the test-mode
 read data. Release 2.0, a base-layer respin, is in progress on the main
 line and has no hand-off yet, so every figure below is release 1.1's or
-release 1.0's. The target names ``make eco1_*`` are those of the release
+release 1.0's. Its first release run, ``signoff-8``, failed sign-off on one
+antenna net; the windows that it measured on release 2.0 in every mode are
+in ``runs/signoff-8.rst`` section 5 and are not a hand-off. The target names ``make eco1_*`` are those of the release
 1.1 commit; on the main line ``make port_windows`` measures the windows of
 modes ``func``, ``bist`` and ``shift``. Rows that name run ``signoff-7`` (commit 0a7867d,
 ``runs/signoff-7.rst``) or ``signoff-6`` (commit b84ffaf, which gave the same
