@@ -1641,6 +1641,39 @@ for {set pass 0} {$pass < 4} {incr pass} {
 utl::info FLW 57 "$shared heavy clock nets shared with a copy of their buffer, [llength $heavy] left over $slew_target ns"
 
 # ------------------------------------------------------------------------------
+# Idle tree buffers
+# ------------------------------------------------------------------------------
+
+# Cutting groups off the tree can leave a tree buffer whose clock net drives
+# nothing. Run signoff-8 kept two, which drew current and left nets without
+# a wire, on which the slew check stopped. The tree builder's dummy loads
+# have no output net and stay.
+set idle_count 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    set output [expr {[is_tree_cell $inst] ? [output_net $inst] : "NULL"}]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[llength [net_loads $output]] == 0 && [llength [$output getBTerms]] == 0} {
+      lappend idle [list $inst $output]
+    }
+  }
+  if {[llength $idle] == 0} {
+    break
+  }
+  foreach entry $idle {
+    lassign $entry inst output
+    utl::info FLW 122 "[$inst getName] drives no load and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr idle_count
+  }
+}
+utl::info FLW 123 "$idle_count idle tree buffers removed"
+
+# ------------------------------------------------------------------------------
 # Clock routing layers
 # ------------------------------------------------------------------------------
 
