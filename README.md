@@ -33,9 +33,10 @@ Release 1.1 is built from that commit (`git checkout 0a7867d && make
 signoff`), which holds its ECO stage and configuration.
 
 The commits after 565a9a4 add the antenna stage after routing (8b37965,
-seen to work in trial `t20-ant` through routing only) and let the clock
-slew check list tree cells that drive no load (00df056), and change
-documents, run records and `signoff/pending`. None of them has been through
+seen to work in trial `t20-ant` through routing only), let the clock slew
+check list tree cells that drive no load (00df056), remove such idle
+buffers in the tree script (32ebb88, seen on the tree step alone), and
+change documents, run records and `signoff/pending`. None of them has been through
 a release run. The state of release 2.0, with figures from `signoff-8`
 unless the row names a trial or commit:
 
