@@ -231,4 +231,7 @@ corners, the four-state reset check, and the proof of the RTL against
 release 1.0's with `test_mode` and `scan_en` low. It lists each step's result
 in `build/signoff/summary.txt` and fails if any step failed. With
 `SIGNOFF_FLAGS=--record` the sign-off run writes its figures to
-`runs/signoff.csv`. Release 2.0 has not been through `make signoff` yet.
+`runs/signoff.csv`. Release 2.0 has been through it once, as run
+`signoff-8` of commit 565a9a4 (`runs/signoff-8.rst`), which failed: one
+antenna net in sign-off, and the clock slew steps stopped on two idle tree
+buffers.
