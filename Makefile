@@ -375,7 +375,8 @@ release_equiv_list_bad:
 # groups of steps side by side. One runs the sign-off command and the steps
 # that read its extraction (clock insertion and skew, clock tree slew, pad
 # windows, IR maps, hand-off views). The other runs the project's own checks
-# of the build (floorplan and spare cells, layers, scan shift and capture
+# of the build (floorplan and spare cells, layers, the kit's decks inside
+# the pad ring, scan shift and capture
 # with every SRAM pin and enable request observed, the flat netlist, the
 # four-state reset check, the proof against release 1.0). Every step runs even if an earlier
 # one fails; the target fails at the end if any step failed, and
@@ -383,7 +384,7 @@ release_equiv_list_bad:
 SIGNOFF_JOBS ?= 7
 SIGNOFF_MAIN_STEPS   = signoff_run clock_report clock_report_bad clock_slew clock_slew_bad port_windows ir_map views \
                        views_check
-SIGNOFF_CHECKS_STEPS = check_floorplan check_floorplan_bad check_layers scan_sim_final scan_cut scan_cut_request \
+SIGNOFF_CHECKS_STEPS = check_floorplan check_floorplan_bad check_layers pad_ring_drc pad_ring_drc_bad scan_sim_final scan_cut scan_cut_request \
                        synth_flat_bad xcheck release_equiv release_equiv_bad release_equiv_list_bad
 
 .PHONY: signoff signoff_main signoff_checks signoff_run scan_sim_final ir_map check_layers
@@ -405,6 +406,27 @@ signoff_main signoff_checks: signoff_%:
 # Signal wires on Metal5 and below, ports above only on the bond pads
 check_layers:
 	CHECK_ODB=$(ORFS_RESULTS)/6_final.odb openroad -exit -no_splash -no_init tests/check_layers.tcl
+
+# The kit's main and maximal decks inside the pad ring, which the sign-off
+# check reads as black boxes: no marker beyond the kit's cells' own. The bad
+# copy adds a Via4 array of the top cell's over one bond pad of the west side
+# and must fail on it.
+PAD_RING_JOBS ?= 6
+PAD_RING_DIR   = $(BUILD_DIR)/pad_ring_drc
+.PHONY: pad_ring_drc pad_ring_drc_bad
+pad_ring_drc:
+	$(PYTHON) tests/pad_ring_drc.py --gds $(ORFS_RESULTS)/6_final.gds --out $(PAD_RING_DIR)/good --jobs $(PAD_RING_JOBS)
+
+pad_ring_drc_bad:
+	mkdir -p $(PAD_RING_DIR)
+	if $(PYTHON) tests/pad_ring_drc.py --gds $(ORFS_RESULTS)/6_final.gds --out $(PAD_RING_DIR)/bad \
+	     --jobs $(PAD_RING_JOBS) --sides west --bad > $(PAD_RING_DIR)/bad.log 2>&1; then \
+	  echo "pad_ring_drc_bad FAIL: the check passed with a Via4 array over a bond pad"; exit 1; \
+	fi
+	cat $(PAD_RING_DIR)/bad.log
+	grep -q '^FAIL main V4\.b: ' $(PAD_RING_DIR)/bad.log
+	! grep -q 'deck.*did not run\|timed out\|Traceback' $(PAD_RING_DIR)/bad.log
+	echo "pad_ring_drc_bad PASS: the check fails on the Via4 array over the bond pad"
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

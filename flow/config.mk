@@ -93,6 +93,8 @@ export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+# Grid vias that pdngen lays inside the pad ring's cells are removed again
+export POST_PDN_TCL       = $(FLOW_DIR)/io_vias.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 export MACRO_HALO = 20

@@ -246,7 +246,9 @@ utl::info PDN 913 [format "Hot-spot straps: %d on Metal4, %.0f um, %d taps on Me
 # ------------------------------------------------------------------------------
 
 # The Metal4 straps meet the Metal1 rails only of their own net, and the
-# Metal5 taps only their own stripes, so the connections add no other vias.
+# Metal5 taps only their own stripes. The grid also joins the supply pins of
+# the pad ring's cells, which are joined inside already: those vias are
+# removed again (io_vias.tcl).
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name hotspot_straps -existing
@@ -254,3 +256,5 @@ add_pdn_connect -grid hotspot_straps -layers {Metal1 Metal4}
 add_pdn_connect -grid hotspot_straps -layers {Metal4 Metal5}
 add_pdn_connect -grid hotspot_straps -layers {Metal5 TopMetal1}
 pdngen
+
+source [file join [file dirname [info script]] io_vias.tcl]

@@ -245,7 +245,9 @@ foreach master {sg13g2_IOPadVdd sg13g2_IOPadVss} {
   }
 }
 
-# Vias between the straps and the rings
+# Vias between the straps and the rings. The flow runs pdngen after this
+# file; io_vias.tcl (POST_PDN_TCL) then removes the vias that it lays inside
+# the pad ring's cells.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pad_straps -existing
