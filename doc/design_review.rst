@@ -751,7 +751,10 @@ check but the ``routing:top_layer`` tool row, with no antenna net over its
 ratio. D4's check now reads the clock skew on sign-off's extraction: 0.842
 ns at the slow corner, over the 0.7 ns limit (1.068 ns in ``signoff-9``
 before D5's tree change), so T4's insertion and skew part stays open with
-the slew at the clock pads' own outputs.
+the slew at the clock pads' own outputs. Row D6 came after ``signoff-10``.
+Run ``signoff-11`` of commit f43de8f (``runs/signoff-11.rst``) passed its
+check, ``pad_ring_drc``, and failed ``pad_ring_drc_bad`` as required, with
+every other figure as in ``signoff-10``.
 
 .. list-table::
    :header-rows: 1
@@ -908,3 +911,17 @@ the slew at the clock pads' own outputs.
        net still over the limit.
      - the global-route slew check in the flow; ``clock_slew`` and
        ``clock_report`` in ``make signoff``
+   * - D6
+     - The supply grids that join existing shapes (the pad straps, and the
+       hot-spot straps at placement) took the supply pins of the pad ring's
+       cells as such shapes and laid their own via arrays over the twelve
+       supply bond pads and the supply bands of every pad, on top of the
+       cells' drawn vias. The kit's decks find Via4, TopVia1 and TopVia2
+       width and space faults there, which the sign-off check, reading
+       those cells as black boxes, does not see.
+     - serious
+     - Every grid via that lies wholly inside a pad, bond pad, corner or
+       I/O filler is removed after each grid step (``flow/io_vias.tcl``).
+       The kit's main and maximal decks run on the pad ring of the final
+       GDS, against the ring's cells alone.
+     - ``pad_ring_drc`` and ``pad_ring_drc_bad`` in ``make signoff``

@@ -16,50 +16,54 @@ record of each run that decided something is in this folder
 ``signoff-1.rst``, ``signoff-2.rst``, ``trial-fp1.rst``, ``signoff-3.rst``,
 ``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``, ``eco1-trials.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``trial-2.0.rst``, ``signoff-8.rst``,
-``signoff-9.rst``, ``signoff-10.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-9.rst``, ``signoff-10.rst``, ``pad-ring-drc.rst``,
+``signoff-11.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
-==========  ========  ===========  ========  ========  =========  ========  =====  ===============
-Run         Commit    Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Cell area (um2)
-==========  ========  ===========  ========  ========  =========  ========  =====  ===============
-synth-n32   a821427   synthesis    --        --        --         --        --     553,297
-synth-n34   a821427   synthesis    --        --        --         --        --     567,472
-synth-n36   a821427   synthesis    --        --        --         --        --     575,472
-place-1     fd05a5d   placement    -5.58     -270.02   --         --        --     676,548
-place-2a    97d5037   placement    -2.14     -29.04    --         --        --     --
-place-2b    97d5037   placement    -1.29     -9.97     --         --        --     --
-place-3     cca7191   placement    -1.19     -1.49     --         --        --     683,581
-place-4     f16416b   placement    -1.21     -1.99     --         --        --     673,814
-route-1     8ccb6c0   fill cells   -0.050    -0.050    +0.005     0         0      --
-route-2     5c7c547   sign-off     +0.228    0.000     +0.041     0         0      729,378
-freeze-pl   43de0fd   placement    -1.15     --        --         --        --     683,334
-signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     0         0      740,413
-signoff-2   8e41a1f   sign-off     +0.120    0.000     +0.084     0         0      737,760
-route-3     (1)       detailed     +0.163    0.000     +0.062     0         0      --
-fp1         (2)       global rte   +0.19     0.000     +0.10      14        --     723,034
-signoff-3   480add6   sign-off     -0.506    -12.95    +0.044     0         40053  747,588
-fp2         (3)       detailed     +0.150    0.000     +0.066     0         0      742,390
-signoff-4   0f5e6b1   sign-off     -0.088    -0.088    -0.018     0         0      742,327
-signoff-5   781e413   sign-off     +0.164    0.000     +0.046     0         0      742,549
-eco1-t2     (4)       ECO stage    -1.572    --        +0.021     --        --     --
-eco1-t3     (4)       ECO stage    -0.134    --        +0.044     --        --     --
-eco1-t5     (4)       sign-off     +0.165    0.000     +0.062     --        --     753,550
-eco1-t6     29f5718   ECO stage    +0.157    0.000     +0.048     0         --     --
-signoff-6   b84ffaf   sign-off     +0.165    0.000     +0.062     0         0      753,600
-signoff-7   0a7867d   sign-off     +0.165    0.000     +0.062     0         0      753,600
-t20-taps    (5)       sign-off     -0.200    -0.479    +0.074     0         0      --
-t20-place   bf9ed79   placement    -1.09     -1.09     --         --        --     --
-t20-grt     bf9ed79   global rte   +0.15     0.000     +0.10      0         --     --
-t20-tree    3b9a7ff   global rte   +0.095    0.000     +0.100     0         --     --
-t20-pad     565a9a4   global rte   +0.180    0.000     +0.102     0         --     --
-signoff-8   565a9a4   sign-off     +0.152    0.000     +0.056     0         0      768,690
-t20-ant     8b37965   detailed     +0.152    0.000     +0.049     --        --     --
-t27-grt     bf92a5e   global rte   +0.25     0.000     --         0         --     --
-t27-rep     5d905b6   global rte   +0.25     0.000     --         0         --     --
-signoff-9   6330b27   sign-off     +0.056    0.000     +0.053     0         0      769,438
-t27-ch      c3c5cd4   global rte   --        --        --         0         --     --
-signoff-10  c3c5cd4   sign-off     +0.091    0.000     +0.041     0         0      769,674
-==========  ========  ===========  ========  ========  =========  ========  =====  ===============
+==========  ========  ===========  ========  ========  =========  ========  =======  ===============
+Run         Commit    Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area (um2)
+==========  ========  ===========  ========  ========  =========  ========  =======  ===============
+synth-n32   a821427   synthesis    --        --        --         --        --       553,297
+synth-n34   a821427   synthesis    --        --        --         --        --       567,472
+synth-n36   a821427   synthesis    --        --        --         --        --       575,472
+place-1     fd05a5d   placement    -5.58     -270.02   --         --        --       676,548
+place-2a    97d5037   placement    -2.14     -29.04    --         --        --       --
+place-2b    97d5037   placement    -1.29     -9.97     --         --        --       --
+place-3     cca7191   placement    -1.19     -1.49     --         --        --       683,581
+place-4     f16416b   placement    -1.21     -1.99     --         --        --       673,814
+route-1     8ccb6c0   fill cells   -0.050    -0.050    +0.005     0         0        --
+route-2     5c7c547   sign-off     +0.228    0.000     +0.041     0         0        729,378
+freeze-pl   43de0fd   placement    -1.15     --        --         --        --       683,334
+signoff-1   1add9d6   sign-off     -2.017    -2.017    +0.038     0         0        740,413
+signoff-2   8e41a1f   sign-off     +0.120    0.000     +0.084     0         0        737,760
+route-3     (1)       detailed     +0.163    0.000     +0.062     0         0        --
+fp1         (2)       global rte   +0.19     0.000     +0.10      14        --       723,034
+signoff-3   480add6   sign-off     -0.506    -12.95    +0.044     0         40053    747,588
+fp2         (3)       detailed     +0.150    0.000     +0.066     0         0        742,390
+signoff-4   0f5e6b1   sign-off     -0.088    -0.088    -0.018     0         0        742,327
+signoff-5   781e413   sign-off     +0.164    0.000     +0.046     0         0        742,549
+eco1-t2     (4)       ECO stage    -1.572    --        +0.021     --        --       --
+eco1-t3     (4)       ECO stage    -0.134    --        +0.044     --        --       --
+eco1-t5     (4)       sign-off     +0.165    0.000     +0.062     --        --       753,550
+eco1-t6     29f5718   ECO stage    +0.157    0.000     +0.048     0         --       --
+signoff-6   b84ffaf   sign-off     +0.165    0.000     +0.062     0         0        753,600
+signoff-7   0a7867d   sign-off     +0.165    0.000     +0.062     0         0        753,600
+t20-taps    (5)       sign-off     -0.200    -0.479    +0.074     0         0        --
+t20-place   bf9ed79   placement    -1.09     -1.09     --         --        --       --
+t20-grt     bf9ed79   global rte   +0.15     0.000     +0.10      0         --       --
+t20-tree    3b9a7ff   global rte   +0.095    0.000     +0.100     0         --       --
+t20-pad     565a9a4   global rte   +0.180    0.000     +0.102     0         --       --
+signoff-8   565a9a4   sign-off     +0.152    0.000     +0.056     0         0        768,690
+t20-ant     8b37965   detailed     +0.152    0.000     +0.049     --        --       --
+t27-grt     bf92a5e   global rte   +0.25     0.000     --         0         --       --
+t27-rep     5d905b6   global rte   +0.25     0.000     --         0         --       --
+signoff-9   6330b27   sign-off     +0.056    0.000     +0.053     0         0        769,438
+t27-ch      c3c5cd4   global rte   --        --        --         0         --       --
+signoff-10  c3c5cd4   sign-off     +0.091    0.000     +0.041     0         0        769,674
+t31-old     1430f3a   pad ring     --        --        --         --        487,700  --
+t31-fix     f43de8f   pad ring     --        --        --         --        0        --
+signoff-11  f43de8f   sign-off     +0.091    0.000     +0.041     0         0        769,674
+==========  ========  ===========  ========  ========  =========  ========  =======  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
 overflow or DRC figures.
@@ -147,3 +151,13 @@ alone, 18 of 20 project steps passed; ``clock_report`` read 0.842 ns of
 skew at the slow corner and ``clock_slew`` is over only at the clock pads'
 outputs. The flow's timing ECO took the routed setup from -0.720 to +0.091
 ns.
+
+(9) ``t31-old`` is ``tests/pad_ring_drc.py`` on the GDS of commit 1430f3a,
+built again with ``make gds`` on 8 threads, and ``t31-fix`` the same on the
+flow of commit f43de8f, whose netlist and placement equal it
+(``pad-ring-drc.rst``). The DRC column counts the kit's main deck's markers
+of the project's shapes inside the pad ring's cells, which the sign-off
+check reads as black boxes: Via4, TopVia1 and TopVia2 width and space
+faults from pdngen's via arrays over the supply bond pads and pads. Run
+``signoff-11`` (commit f43de8f) is ``make signoff`` from a clean clone
+(``signoff-11.rst``).

@@ -16,7 +16,8 @@ the ECO's database, with the SRAMs, the supply mesh and the pad ring. Run
 `signoff-7` (commit 0a7867d) drew it byte for byte as run `signoff-6` did,
 under whose name it is kept. `runs/eco1-cells.png` shows the ECO's 1,019
 cells along the SRAMs' pin edges. The release 2.0 layout of run `signoff-10`
-is `runs/signoff-10.png`, with its clock nets in `runs/signoff-10-clocks.png`.
+is `runs/signoff-10.png`, with its clock nets in `runs/signoff-10-clocks.png`;
+run `signoff-11` drew both again byte for byte.
 
 ## Status
 
@@ -28,12 +29,25 @@ to D4): a held `epoch_in` level is no longer taken as an edge when a reset
 ends, the decoder's assertion no longer stops on a pair that specification
 5.2 drops, a datapath reset clears `dac_i`, `dac_q` and `epoch_out` on a
 sample-phase edge only, and clock insertion and skew are measured on the
-sign-off run's extraction of each corner.
+sign-off run's extraction of each corner. Since commit f43de8f the supply
+grids lay no vias inside the pad ring's cells (design review D6): pdngen had
+laid its own via arrays over the supply bond pads and the supply bands of
+every pad, on top of the cells' drawn vias, which broke the kit's Via4,
+TopVia1 and TopVia2 width and space rules there. The sign-off check reads
+those cells as black boxes and does not look inside them, so
+`tests/pad_ring_drc.py` (`make pad_ring_drc`) runs the kit's main and
+maximal decks on the pad ring in its stead (`runs/pad-ring-drc.rst`).
+Releases 1.0 and 1.1 were built with the same grid scripts, so their GDS
+are expected to carry the same vias and faults; they were not rebuilt or
+run through the decks here. Release 1.1 stays the hand-off with this fault
+open on it (`signoff/pending`, `pad_vias_release_1_1`).
 
-Its latest release run is `signoff-10`, `make signoff` of commit c3c5cd4
-from a clean clone (`runs/signoff-10.rst`). It gave SIGNOFF OPEN, with the
+Its latest release run is `signoff-11`, `make signoff` of commit f43de8f
+from a clean clone (`runs/signoff-11.rst`). It gave SIGNOFF OPEN, with the
 `routing:top_layer` tool row open and every other sign-off check passed,
-and 18 of its 20 project steps passed. The clock skew at the slow
+and 20 of its 22 project steps passed, `pad_ring_drc` among them. Its
+netlist, placement, timing and clock figures are those of run `signoff-10`
+of commit c3c5cd4 (`runs/signoff-10.rst`). The clock skew at the slow
 corner, 0.842 ns on sign-off's extraction against the 0.7 ns limit, is a
 miss of the project's own check, and the clock pads' own outputs are over
 the slew limit at the slow corner. Release 2.0 is therefore not signed off,
@@ -44,13 +58,13 @@ holds its ECO stage and configuration. The scripts, patch and sign-off
 configuration of ECO 1, which release 2.0 no longer needs, are kept in
 `eco/`, outside the build and CI, and run at that commit.
 
-The commits after c3c5cd4 change only documents, run records and
+The commits after f43de8f change only documents, run records and
 `signoff/pending`. The state of release 2.0, with figures from run
-`signoff-10` unless the row names another run:
+`signoff-11` unless the row names another run:
 
 | Item | State | Figure |
 |---|---|---|
-| Sign-off | open | SIGNOFF OPEN; `routing:top_layer` is a `tool:` row, and `tests/check_layers.tcl` passes in its stead |
+| Sign-off | open | SIGNOFF OPEN; `routing:top_layer` is a `tool:` row, and `tests/check_layers.tcl` passes in its stead; sign-off's `drc` does not look inside the pads, bond pads, corners, I/O fillers and SRAMs, and `pad_ring_drc` runs the kit's decks inside the pad ring in its stead (not inside the SRAMs) |
 | Setup and hold | below release 1.1 | +0.091 ns (slow) and +0.041 ns (fast), against +0.165 and +0.062 ns; the timing ECO after routing took setup from -0.720 to +0.091 ns on the router's extraction |
 | Clock skew and insertion, sign-off's extraction | skew over its limit at the slow corner | slow 1.314 to 2.156 ns, skew 0.842 ns (limit 0.7, design target 0.5); fast 0.552 to 0.925 ns, skew 0.373 ns; every mode alike. Earliest the correlator bank's common gate copies (32 pins below 1.42 ns), latest five correlator taps north of ACQ0 (2.155 ns); the other sinks span 1.42 to 2.03 ns. Run `signoff-9` read 1.068 ns, from three tap wires routed round ACQ0. Release 1.1's 0.514 ns was read on the nominal extraction |
 | Clock slew at every tree pin, every corner and mode | open at the slow corner on the clock pads' outputs | `pad_clk/p2c` and `pad_spi_sclk/p2c` read 188.9 ps at the slow corner (the kit's input pad falls in no less than 208 ps into its smallest table load); every other tree pin at most 141.7 ps; typical at most 119.8 ps, fast 76.7 ps; sign-off's clock pin slew at the typical corner 80.5 ps |
@@ -63,13 +77,14 @@ The commits after c3c5cd4 change only documents, run records and
 | Spare cells, utilization | done | 65 groups, 845 cells; utilization 52.96% at placement (52.54% without spares, bound 53%) |
 | Antenna | done | no net over its ratio, no diode needed after routing |
 | Mutants, coverage | at the bar | 26 of 30 caught (bar 26), 18 of 20 in control; 99.42% of lines and 99.03% of branches; survivors 1, 11, 28, 32, 92 and 101 as in `runs/bench-mutants.rst`; 1, 11 and 92 are proved from reset by the scripts of commit a3b9a59, 28 is caught by `read_select_test`, 32 and 101 are argued, not proved |
-| IR drop, power | done (estimates) | VDD 0.31%, VSS 0.29%; 65.64 mW in the workload window |
+| IR drop, power | done (estimates) | VDD 0.31%, VSS 0.28%; 65.64 mW in the workload window |
+| The kit's decks inside the pad ring, which sign-off reads as black boxes | done | `pad_ring_drc`: no marker of the project's shapes in the pad ring on the kit's main and maximal decks; the ring's cells give Pad.fR (922), Pad.d1R (135) and Pad.kR (10,656) by themselves, listed and not counted; the GDS of commit 1430f3a gave 487,700 on the main deck (run `t31-old`, first V4.a at (73.583, 1215.582) um); `pad_ring_drc_bad` fails on a Via4 array over one bond pad |
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
 | 1.0 | 781e413 | `signoff-5` | first tape-out |
 | 1.1 | 0a7867d | `signoff-7` | release 1.0 with ECO 1 (SRAM read bypass in test mode) |
-| 2.0 | main, in progress | `signoff-10` (c3c5cd4): SIGNOFF OPEN, clock skew over its limit | bypass in the RTL, spare cells, clock leaves rebuilt, reset and DAC corrections |
+| 2.0 | main, in progress | `signoff-11` (f43de8f): SIGNOFF OPEN, clock skew over its limit | bypass in the RTL, spare cells, clock leaves rebuilt, reset and DAC corrections, no grid vias inside the pad ring's cells |
 
 Release 1.1 is release 1.0 with ECO 1, which made the logic on both sides
 of the seven SRAMs testable by scan (`doc/eco1.rst`): while `test_mode` is
@@ -98,7 +113,7 @@ same result.
 
 The figures below come from the `roscoff_eco1` half of run `signoff-7`
 unless the run column says otherwise. `runs/signoff.csv` now holds the
-figures that run `signoff-10` recorded for release 2.0; release 1.1's are in
+figures that runs `signoff-10` and `signoff-11` recorded for release 2.0; release 1.1's are in
 that file at commit 0a7867d.
 `runs/signoff-6.rst` compares them with release 1.0.
 
@@ -129,7 +144,7 @@ that file at commit 0a7867d.
 | SRAM and pad pin loads and slews | Liberty limits | pass | signoff-7 |
 | Power in the workload window | | 64.5 mW (estimate: SRAMs from Liberty) | signoff-7 |
 | Static IR drop per rail | 1.6% at the virus power | 0.35% VDD, 0.33% VSS (estimate) | signoff-7 |
-| DRC | clean | clean (the kit deck) | signoff-7 |
+| DRC | clean | clean on sign-off's check, which does not look inside the pad ring's cells; the same grid scripts as commit 1430f3a lay via arrays there (design review D6), not run through the kit's decks on this release (`signoff/pending`, `pad_vias_release_1_1`) | signoff-7 |
 | LVS | clean | clean | signoff-7 |
 | Global-route overflow | 0, and the check fails on a bad input | 0; 75,323 with 80% of every layer's capacity taken away | signoff-7 `eco1_overflow`, `eco1_overflow_bad` |
 | Test-mode read data of the seven wrappers | the table of specification 8.1, and fails with two taps swapped | 2,800 random vectors match; the swapped copy fails on exactly those bits | `make test` of commit 0a7867d (`eco1_read_test`, `eco1_read_test_bad`) |
@@ -145,7 +160,7 @@ Flat timing across levels does not apply: the chip is one flat level, and
 bond-pad port pins on TopMetal2 as nets above Metal5; it stands as a `tool:`
 row in `signoff/pending`, and `tests/check_layers.tcl` (`make check_layers`)
 checks in its stead that no signal wire or via lies above Metal5. The
-command (1.6d) judged it again in runs `signoff-9` and `signoff-10` with the
+command (1.6d) judged it again in runs `signoff-9`, `signoff-10` and `signoff-11` with the
 same 53 nets.
 
 Open items of release 1.1 and where release 2.0 stands on them: the
@@ -196,7 +211,7 @@ measures them in modes `func`, `bist` and `shift` in every `make signoff`.
 | `rtl/` | SystemVerilog RTL, one module per file; top `roscoff_chip`, core `roscoff_core` |
 | `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `tests/` | Generated test inputs (`cases/`), the floorplan check, the scan shift and four-state simulations |
+| `tests/` | Generated test inputs (`cases/`), the floorplan check, the pad ring DRC, the scan shift and four-state simulations |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `signoff/` | Sign-off configuration, open items and the specification's locked limits |
@@ -208,7 +223,8 @@ measures them in modes `func`, `bist` and `shift` in every `make signoff`.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off; OpenROAD-flow-scripts with OpenROAD and Yosys (with
-`read_slang`); Verilator; Icarus Verilog; KLayout; Python 3 with NumPy; and the
+`read_slang`); Verilator; Icarus Verilog; KLayout; Python 3 with NumPy and
+KLayout's `klayout` module; and the
 IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Building and testing
@@ -239,7 +255,10 @@ corners (`clock_report`, with `clock_report_bad`), the clock slew at every
 tree pin at each corner and mode, the pad and tester windows of every mode
 (`port_windows`, `PORT_WINDOWS_RUN` names the run in its tables), the IR
 maps and the hand-off views. The other runs the project's own checks of the
-build: floorplan and spare cells, signal layers, the scan simulation on the
+build: floorplan and spare cells, signal layers, the kit's main and
+maximal decks on the pad ring of the final GDS against the ring's cells
+alone (`pad_ring_drc`, with `pad_ring_drc_bad`, which must fail on a Via4
+array added over one bond pad), the scan simulation on the
 final netlist with every SRAM pin and enable request observed and its
 one-cut failures, the flat netlist, the four-state reset check, and the
 proof of the RTL against release 1.0's with `test_mode` and `scan_en` low,
@@ -248,5 +267,6 @@ and fails on any other difference or on a listed register that shows none.
 It lists each step's result in `build/signoff/summary.txt` and fails if any
 step failed. With `SIGNOFF_FLAGS=--record` the sign-off run writes its
 figures to `runs/signoff.csv`. Release 2.0 has been through it in runs
-`signoff-8` (`runs/signoff-8.rst`), `signoff-9` (`runs/signoff-9.rst`) and
-`signoff-10` (`runs/signoff-10.rst`).
+`signoff-8` (`runs/signoff-8.rst`), `signoff-9` (`runs/signoff-9.rst`),
+`signoff-10` (`runs/signoff-10.rst`) and `signoff-11`
+(`runs/signoff-11.rst`).
