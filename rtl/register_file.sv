@@ -408,8 +408,15 @@ module register_file #(
   logic [9:0] irq_pending_next;
   logic       mismatch_since_lock_q;
 
+  // Bits 0, 1 and 3 to 8 come from the datapath. datapath_reset is high from
+  // the edge before dp_rst_n falls, so from the edge at which dp_rst_n falls
+  // none of them sets its bit, including one that the datapath registered in
+  // the edge before. bist_done and ratio_applied keep their edges.
+  localparam logic [9:0] DATAPATH_EVENTS = 10'b01_1111_1011;
+
   assign irq_events = {ratio_applied, epoch_tag, nco_step, tx_underrun, rx_overflow,
-                       tx_frame_done, rx_frame_ready, bist_complete, search_done, strobe_mismatch};
+                       tx_frame_done, rx_frame_ready, bist_complete, search_done, strobe_mismatch}
+                      & ~(DATAPATH_EVENTS & {10{datapath_reset}});
 
   assign irq_clear = (register_write && access_address_q == ADDRESS_IRQ_PENDING) ? access_data_q[9:0] : 10'd0;
 
