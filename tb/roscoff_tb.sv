@@ -1895,11 +1895,40 @@ module roscoff_tb;
         reg_write(REG_CODE_SLEW, 32'd100);
     end
 
-    // A datapath reset that starts in the edge that loads the tags clears
-    // them and drops their epoch_tag. A first soft reset at the same clk
-    // phase gives the distance from SPI edge 56 to the fall of dp_rst_n.
-    step("soft reset in the tag edge");
+    // A soft reset that takes effect at the sample-phase edge of the shift,
+    // W = S(e'): the tags load at W + 1 and dp_rst_n falls at W + 2, the edge
+    // that would set epoch_tag. From that edge no datapath event sets its
+    // bit, so with every interrupt enabled status_irq stays low, IRQ_PENDING
+    // reads 0 and so do the tags. A first soft reset gives a known lock.
+    step("soft reset at S(e')");
     calibrate_write_delay();
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    soft_reset_at(edge_number + 700);
+    wait_cycles(20);
+    wait_lock(400, "lock before the soft reset at S(e')");
+    tag_edge = lock_rise_edge + 2 * longint'(range_case[2 + 1]);
+    clear_irqs();
+    wait_until_edge(tag_edge - 800);
+    zeros = dac_zero_starts;
+    mark  = irq_rises;
+    soft_reset_at(tag_edge - 1);
+    wait_cycles(20);
+    note($sformatf("soft reset at S(e') = edge %0d: status_irq rose %0d times by W + 20", tag_edge - 1,
+                   irq_rises - mark));
+    if (irq_rises != mark)
+      fail($sformatf("soft reset at S(e'): status_irq rose %0d times by W + 20, expected none", irq_rises - mark));
+    wait_lock(400, "lock after the soft reset at S(e')");
+    check_reset_at_pins(zeros, tag_edge + 1, "soft reset at S(e')");
+    if (!sample_phase_edge(tag_edge - 1))
+      fail("bench timing: the soft reset at S(e') took effect at an off-phase edge");
+    expect_reg(REG_IRQ_PENDING, 32'h0, 32'hFFFF_FFFF, "IRQ_PENDING after a soft reset at S(e')");
+    expect_reg(REG_RANGE_TAG_COUNT, 32'h0, 32'hFFFF_FFFF, "RANGE_TAG_COUNT after a soft reset at S(e')");
+    expect_reg(REG_RANGE_TAG_CYCLES, 32'h0, 32'hFFFF_FFFF, "RANGE_TAG_CYCLES after a soft reset at S(e')");
+    expect_reg(REG_RANGE_TAG_PHASE, 32'h0, 32'hFFFF_FFFF, "RANGE_TAG_PHASE after a soft reset at S(e')");
+
+    // A datapath reset that starts in the edge that loads the tags clears
+    // them and drops their epoch_tag.
+    step("soft reset in the tag edge");
     reg_write(REG_IRQ_ENABLE, IRQ_EPOCH_TAG);
     soft_reset_at(edge_number + 700);
     wait_cycles(20);

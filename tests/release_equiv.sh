@@ -95,8 +95,10 @@ read -r proved unproved < <(awk '/Of those cells/ {print $4, $8}' "$dir/status.t
 # ------------------------------------------------------------------------------
 
 # Registers whose function with test_mode low differs from release 1.0 on
-# purpose, each with its reason. Every one must show as unproved or without a
-# partner, and nothing else may. The other points are proved with the points
+# purpose, each with its reason, and the named net irq_events, on which the
+# proof sees the change to IRQ_PENDING (a point on a named net takes the net's
+# name). Every one must show as unproved or without a partner, and nothing
+# else may. The other points are proved with the points
 # of these registers taken as equal in both designs.
 expected="
 u_core.u_range_counter.u_epoch_sync.meta_q  resets to 1, so that epoch_in held high through a reset is no edge (specification 9.3, 6.1)
@@ -106,6 +108,7 @@ u_core.u_turnaround.dac_i                   system reset, cleared by the datapat
 u_core.u_turnaround.dac_q                   system reset, cleared by the datapath reset on a sample-phase edge (specification 9.3, 6.4, interface 2.2)
 u_core.u_turnaround.epoch_out               system reset, cleared by the datapath reset on a sample-phase edge (specification 9.3, 6.4, interface 2.2)
 u_core.u_turnaround.sample_phase_q          new, gives the sample-phase edge of that clear through a datapath reset (specification 9.3, 6.4, interface 2.2)
+u_core.u_registers.irq_events               the set terms of IRQ_PENDING: events from the datapath set no bit from the edge at which dp_rst_n falls (interface 5)
 "
 
 # A point on a named wire takes the name of the wire. A point on a cell
