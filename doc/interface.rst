@@ -323,10 +323,10 @@ Bit  Name             Set at
 9    ratio_applied    the sample-phase edge at which ``RATIO_FACTOR`` loads
 ===  ===============  =============================================================================================================
 
-Events that come from the datapath are lost when a datapath reset starts
-before their bit is set. An ``epoch_tag`` whose range tags loaded in the edge
-before the reset starts is dropped, although the tags themselves are then
-cleared by the reset as well.
+From the edge at which ``dp_rst_n`` falls (W + 2 for a request at W, S(k) + 3
+for a re-lock), events that come from the datapath set no bit. An
+``epoch_tag`` whose range tags loaded at the edge before is therefore dropped,
+and the reset clears the tags as well.
 
 6 Frame buffers
 ===============

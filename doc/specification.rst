@@ -145,8 +145,9 @@ reset is released, depending on the strobe level at the release.
 
 After the lock every cycle is checked. A strobe change must be seen in each
 ``sample_en`` cycle and in no other cycle. The two cycles of sample k are its
-``sample_en`` cycle, ending at S(k), and the cycle ending at S(k) + 1. A
-sample whose two cycles break this rule is a mismatch. One edge after the
+``sample_en`` cycle, ending at S(k), and the cycle ending at S(k) + 1. The
+lock change counts as the ``sample_en`` cycle of sample -1, so a strobe change
+in the cycle ending at S(0) - 1 is a mismatch. A sample whose two cycles break this rule is a mismatch. One edge after the
 sample's second cycle it sets ``IRQ_PENDING.strobe_mismatch`` and lowers
 ``status_lock``. ``status_lock`` stays low until the lock is lost and found
 again, while ``STATUS.strobe_locked`` stays high. The fourth mismatching
@@ -483,9 +484,9 @@ high when the reset ends.
 The tags mark the prompt epoch of step e' (section 3.3), which is the
 receiver's estimate of the code epoch at the antenna and the event that starts
 the transmit epoch. At S(e') + 1, the edge that ends the cycle of its shift,
-the counter value, the code NCO phase after step e' and an incremented count
-load ``RANGE_TAG_CYCLES``, ``RANGE_TAG_PHASE`` and ``RANGE_TAG_COUNT``.
-``epoch_tag`` is set one edge later, at S(e'+1). With ``epoch_in`` first
+the counter value and the code NCO phase after step e' load
+``RANGE_TAG_CYCLES`` and ``RANGE_TAG_PHASE``. ``RANGE_TAG_COUNT`` is
+incremented one edge later, at S(e'+1), where ``epoch_tag`` is set. With ``epoch_in`` first
 sampled high at edge A, ``RANGE_TAG_CYCLES`` is S(e'+1) - A - 4. The counter
 and tags restart from 0 at every datapath reset. The first tag after a reset
 marks the prompt epoch that follows the first tracking epoch. At the nominal
@@ -869,23 +870,23 @@ contents are kept.
 The fixed latencies of the datapath are summarized below, in ``clk`` cycles
 and from the edge named.
 
-=================================  ======================================  ====================
-From                               To                                      Cycles
-=================================  ======================================  ====================
-strobe change at the pad           capture of the sample it marks          2
-capture of sample k (S(k))         wiped sample registered                 3
-code NCO carry (S(k))              generator advance                       1
-tracking epoch cycle end (S(e+1))  dump registers and ``dump`` pulse       0 and 1
-``dump`` cycle end (D)             carrier correction, new ``rx_freq``     3, 5
-``dump`` cycle end (D)             new ``code_freq``                       6
-``rx_freq`` or factor load (E0)    first DAC register reflecting it        10
-``RATIO_COMMIT`` pulse             factor load                             48 or 49
-pair m + 127 accepted              decoded bit m delivered                 8
-S(l+2) of the last sample l        peak search start, ``search_done`` set  2N + 5, 2N + 1,033
-sample captured at S(m)            DAC sample with the prompt chip it met  6 (loaded at S(m+3))
-prompt epoch shift (S(e') + 1)     range tags, ``epoch_tag`` set           0, 1
-``epoch_tag`` set (S(e'+1))        ``epoch_out`` rises                     2
-=================================  ======================================  ====================
+=================================  =======================================================================================  ====================
+From                               To                                                                                       Cycles
+=================================  =======================================================================================  ====================
+strobe change at the pad           capture of the sample it marks                                                           2
+capture of sample k (S(k))         wiped sample registered                                                                  3
+code NCO carry (S(k))              generator advance                                                                        1
+tracking epoch cycle end (S(e+1))  dump registers and ``dump`` pulse                                                        0 and 1
+``dump`` cycle end (D)             carrier correction, new ``rx_freq``                                                      3, 5
+``dump`` cycle end (D)             new ``code_freq``                                                                        6
+``rx_freq`` or factor load (E0)    first DAC register reflecting it                                                         10
+``RATIO_COMMIT`` pulse             factor load                                                                              48 or 49
+pair m + 127 accepted              decoded bit m delivered                                                                  8
+S(l+2) of the last sample l        peak search start, ``search_done`` set                                                   2N + 5, 2N + 1,033
+sample captured at S(m)            DAC sample with the prompt chip it met                                                   6 (loaded at S(m+3))
+prompt epoch shift (S(e') + 1)     ``RANGE_TAG_CYCLES`` and ``RANGE_TAG_PHASE``; ``RANGE_TAG_COUNT`` and ``epoch_tag`` set  0; 1
+``epoch_tag`` set (S(e'+1))        ``epoch_out`` rises                                                                      2
+=================================  =======================================================================================  ====================
 
 12 Floorplan
 ============
