@@ -925,3 +925,17 @@ every other figure as in ``signoff-10``.
        The kit's main and maximal decks run on the pad ring of the final
        GDS, against the ring's cells alone.
      - ``pad_ring_drc`` and ``pad_ring_drc_bad`` in ``make signoff``
+   * - D7
+     - The register file set ``IRQ_PENDING`` straight from the datapath's
+       event lines, which ``dp_rst_n`` clears only after the edge at which
+       it falls. An event that the datapath registered in the edge before,
+       such as the ``epoch_tag`` of tags loaded at W + 1 for a soft reset
+       at W = S(e'), set its bit at W + 2 while the reset cleared the tags.
+     - moderate
+     - The eight events from the datapath are masked with
+       ``datapath_reset``, which is high from the edge before ``dp_rst_n``
+       falls, so from that edge they set no bit (interface 5).
+       ``bist_done`` and ``ratio_applied`` keep their edges.
+       ``release_equiv`` lists the changed set terms, ``irq_events``.
+     - bench run ``range`` (a soft reset at S(e') with every interrupt
+       enabled); ``release_equiv``
