@@ -340,8 +340,8 @@ release_equiv_bad:
 
 # The same proof on a copy of the RTL in which reference_last_q resets to 0
 # again, as in release 1.0, and prompt_epoch_pending_q resets to 1. The list
-# must then be stale at reference_last_q, and prompt_epoch_pending_q must
-# differ outside it.
+# must then be stale at reference_last_q, every other listed entry must show
+# its difference, and prompt_epoch_pending_q must differ outside the list.
 release_equiv_list_bad:
 	rm -rf $(RELEASE_EQUIV_LIST_BAD)
 	mkdir -p $(RELEASE_EQUIV_LIST_BAD)/source
@@ -361,7 +361,8 @@ release_equiv_list_bad:
 	  $(RELEASE_EQUIV_LIST_BAD)/proof.log
 	test "$$(grep -c '^RELEASE EQUIV STALE' $(RELEASE_EQUIV_LIST_BAD)/proof.log)" = 1
 	grep -q '^RELEASE EQUIV STALE u_core\.u_range_counter\.reference_last_q: no difference' $(RELEASE_EQUIV_LIST_BAD)/proof.log
-	test "$$(grep -c '^RELEASE EQUIV EXPECTED' $(RELEASE_EQUIV_LIST_BAD)/proof.log)" = 6
+	listed=$$(sed -n '/^expected="$$/,/^"$$/p' tests/release_equiv.sh | grep -c '^u_core\.'); \
+	  test "$$listed" -ge 2 && test "$$(grep -c '^RELEASE EQUIV EXPECTED' $(RELEASE_EQUIV_LIST_BAD)/proof.log)" = $$((listed - 1))
 	test "$$(grep -c '^RELEASE EQUIV UNEXPECTED' $(RELEASE_EQUIV_LIST_BAD)/proof.log)" -ge 1
 	test "$$(grep -c '^RELEASE EQUIV UNEXPECTED' $(RELEASE_EQUIV_LIST_BAD)/proof.log)" = \
 	  "$$(grep -cE '^RELEASE EQUIV UNEXPECTED u_core\.u_range_counter\.prompt_epoch_pending_q( D)?$$' $(RELEASE_EQUIV_LIST_BAD)/proof.log)"
