@@ -434,3 +434,53 @@ In the last runs the good set took 1 min 45 s and the bad set 1 min 7 s, one
 process each. Under a heavier load of the machine the good set took
 2 min 46 s, most of it in ``mutant1`` (43 to 106 s over the runs). Neither
 target is part of ``make test``.
+
+7 Draw after the datapath-event mask
+====================================
+
+Commit 91d47b7 masks the eight interrupt events that come from the datapath
+with ``datapath_reset`` (design review D7), and commit b93400f adds the
+``range`` step "soft reset at S(e')". The RTL change moved the draw. The run
+``signoff run signoff/roscoff.toml --only lock,design,coverage,mutants`` on
+the tree of commit 30083c4 gave these lines.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 217 s
+   PASS  mutants      2 of 2 items passed, 344 s
+           all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+           control: 85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
+
+Coverage was 99.42% of lines (1,537 of 1,546) and 99.03% of branches (714
+of 721). The survivors are 1, 11, 28 and 32 in the 'all' draw and 92, 101
+and 104 in the control draw. All but 104 are those of section 5, with the
+same descriptions.
+
+Mutant 104 removes the reset of ``tag_pulse`` in ``range_counter``, the
+flip-flop that gives ``epoch_tag`` and increments ``RANGE_TAG_COUNT``. The
+step of section 4 caught it because the flip-flop then keeps a pulse
+loaded at the edge at which ``dp_rst_n`` falls for one more cycle, and that
+pulse set ``IRQ_PENDING.epoch_tag`` at the next edge. With the mask it no
+longer can. The argument that it is now unobservable, read from the RTL and
+not proved by a tool:
+
+- The mutant's flip-flop keeps the RTL's next-state logic,
+  ``prompt_epoch``, which is 0 while ``dp_rst_n`` is low, since
+  ``track_shift`` and ``prompt_epoch_pending_q`` are held in reset. It
+  differs from the RTL only between the fall of ``dp_rst_n`` and the next
+  edge.
+- Its readers are the count increment of ``range_counter``, held in reset
+  at that edge, and the ``epoch_tag`` term of the register file's set
+  terms, masked at that edge, since ``datapath_reset`` is high from the
+  edge before ``dp_rst_n`` falls for a soft reset, a re-lock and a BIST
+  alike.
+- When ``rst_n`` falls, or in test mode where ``dp_rst_n`` follows
+  ``rst_n``, the register file is in reset as well.
+
+The mask has its own check: the step "soft reset at S(e')" fails on the
+RTL before commit 91d47b7 (``status_irq`` rose once by W + 20 and
+``IRQ_PENDING`` read 0x100), in a bench run of that RTL with the new bench,
+and passes on the RTL after it. Mutant 104 joins 32 and 101 as argued and not proved
+(``signoff/pending``, ``mutant_proofs``).
