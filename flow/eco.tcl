@@ -6,8 +6,9 @@
 # the routes of a database written and read back (DRT-1010 on its own pin
 # patches). The routed wires are extracted with the kit's rules, and only if
 # an endpoint misses does the ECO change anything. Setup: cells on failing
-# paths are sized up, and nothing else, since a sized cell keeps its nets
-# and their extracted parasitics. Pins are not swapped: a swap leaves the
+# paths are sized up, since a sized cell keeps its nets and their extracted
+# parasitics, and a cell whose output slew shows that it drives a long net
+# gets a buffer beside it (below). Pins are not swapped: a swap leaves the
 # swapped nets without parasitics, and in the closing run of commit 0f5e6b1
 # one swap that repair_timing valued at +0.126 ns lost 0.016 ns once routed
 # and extracted. Hold: a delay buffer goes in front of each failing
@@ -107,11 +108,56 @@ proc eco_pad_buffers {pins round} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
     set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-    set inst [lindex [split $name /] 0]
+    regsub -all {[^A-Za-z0-9_.]} [lindex [split $name /] 0] _ inst
     insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
       -buffer_cell sg13g2_buf_8 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco${round}_${inst}_buf
   }
+}
+
+# Long nets: a cell on a path that misses the setup margin whose output
+# slew is over ::eco_wire_slew at the slow corner drives more routed wire
+# than its size can, and sizing cannot help a cell with no larger size in
+# the library (sg13g2_o21ai_1 into 1,130 um round TB, 3.34 ns of slew and
+# -1.34 ns of setup, in the first routing of commit a885ac3). Each such
+# output gets a buffer beside it that takes over all its loads, placed as
+# the pads' buffers are. Pads (above), SRAM outputs and nets that the flow
+# holds fixed are left alone.
+set ::eco_wire_slew 1.0
+if {[info exists ::env(ECO_WIRE_SLEW)]} {
+  set ::eco_wire_slew $::env(ECO_WIRE_SLEW)
+}
+proc eco_weak_drivers {} {
+  set over {}
+  set paths [find_timing_paths -path_delay max -slack_max $::eco_margin \
+               -group_path_count 200 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] != "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[lsearch -exact $over $name] >= 0} {
+        continue
+      }
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match sg13g2_IOPad* $cell] || [string match RM_* $cell]} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net == "NULL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $::eco_wire_slew} {
+        utl::info FLW 66 [format "%s (%s): %.3f ns of slew on a path that misses the setup margin" \
+                            $name $cell $slew]
+        lappend over $name
+      }
+    }
+  }
+  return $over
 }
 
 set pad_pins [eco_pad_pins]
@@ -139,6 +185,9 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
 
   global_route -start_incremental
   eco_pad_buffers $pad_pins $round
+  if {$setup_now < $::eco_margin} {
+    eco_pad_buffers [eco_weak_drivers] $round
+  }
   if {$setup_now < $::eco_margin} {
     repair_timing -setup -setup_margin $::eco_margin -sequence "sizeup" -verbose
   }
