@@ -754,7 +754,10 @@ before D5's tree change), so T4's insertion and skew part stays open with
 the slew at the clock pads' own outputs. Row D6 came after ``signoff-10``.
 Run ``signoff-11`` of commit f43de8f (``runs/signoff-11.rst``) passed its
 check, ``pad_ring_drc``, and failed ``pad_ring_drc_bad`` as required, with
-every other figure as in ``signoff-10``.
+every other figure as in ``signoff-10``. Row D7 came after ``signoff-11``.
+Run ``signoff-12`` of commit 21bfda4 (``runs/signoff-12.rst``) passed its
+checks, the ``range`` step and ``release_equiv``, on a new layout, whose
+clock skew at the slow corner reads 0.989 ns.
 
 .. list-table::
    :header-rows: 1

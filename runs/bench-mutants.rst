@@ -484,3 +484,12 @@ RTL before commit 91d47b7 (``status_irq`` rose once by W + 20 and
 ``IRQ_PENDING`` read 0x100), in a bench run of that RTL with the new bench,
 and passes on the RTL after it. Mutant 104 joins 32 and 101 as argued and not proved
 (``signoff/pending``, ``mutant_proofs``).
+
+The mutants check of the release run ``signoff-12`` (commit 21bfda4, same
+RTL and bench) gave the same counts with a different split: 26 of 30 (2
+others proved equivalent) and 17 of 20 (3 others proved equivalent). Its
+survivors were 1, 11, 13, 28, 92, 101 and 104. Mutant 13
+(``pair_last_q`` in ``peak_search`` never reset) survived there, where the
+run on 30083c4 proved it equivalent, and mutant 32 was not in that run's
+table. The two runs differ only in load and output folder; the verdicts of
+the tool's equivalence step were not looked into further.

@@ -17,7 +17,7 @@ record of each run that decided something is in this folder
 ``trial-fp2.rst``, ``signoff-4.rst``, ``signoff-5.rst``, ``eco1-trials.rst``,
 ``signoff-6.rst``, ``signoff-7.rst``, ``trial-2.0.rst``, ``signoff-8.rst``,
 ``signoff-9.rst``, ``signoff-10.rst``, ``pad-ring-drc.rst``,
-``signoff-11.rst``). Run ``route-1`` is timed with extracted parasitics and a
+``signoff-11.rst``, ``signoff-12.rst``). Run ``route-1`` is timed with extracted parasitics and a
 propagated clock, and its DRC column is the router's count.
 
 ==========  ========  ===========  ========  ========  =========  ========  =======  ===============
@@ -63,6 +63,9 @@ signoff-10  c3c5cd4   sign-off     +0.091    0.000     +0.041     0         0   
 t31-old     1430f3a   pad ring     --        --        --         --        487,700  --
 t31-fix     f43de8f   pad ring     --        --        --         --        0        --
 signoff-11  f43de8f   sign-off     +0.091    0.000     +0.041     0         0        769,674
+t34-route   a885ac3   ECO stage    -1.280    --        +0.043     0         --       --
+t34-eco     (10)      ECO stage    +0.131    --        +0.011     0         --       --
+signoff-12  21bfda4   sign-off     +0.131    0.000     +0.035     0         0        769,453
 ==========  ========  ===========  ========  ========  =========  ========  =======  ===============
 
 Hold is not judged before the clock tree, so the placement runs have no hold,
@@ -161,3 +164,20 @@ check reads as black boxes: Via4, TopVia1 and TopVia2 width and space
 faults from pdngen's via arrays over the supply bond pads and pads. Run
 ``signoff-11`` (commit f43de8f) is ``make signoff`` from a clean clone
 (``signoff-11.rst``).
+
+(10) ``t34-route`` is the flow of ``make signoff`` of commit a885ac3, whose
+RTL masks the datapath's interrupt events through a datapath reset, stopped
+after the timing ECO. Global routing had left one endpoint,
+``rxfb1_bist_dout[3]``, at -1.019 ns after repair. Routed and extracted it
+read -1.340 ns: an ``sg13g2_o21ai_1``, which has no larger size, drove
+1,130 um of wire routed round TB (0.226 pF, 3.34 ns of slew), and the ECO,
+which only sized cells, ended at -1.280 ns. ``t34-eco`` is the route stage
+again from the same global route with the ECO of commit 21bfda4, on 6
+threads: its new rule put a buffer beside that driver, and one round gave
++0.131 ns of setup and +0.011 ns of hold on the ECO's extraction, the next
+path (a tracking accumulator) being the worst. Both figures are the ECO's
+own extraction at the slow and fast corners, not sign-off's. The release
+run ``signoff-12`` of commit 21bfda4 (``signoff-12.rst``), on 8 threads,
+gave the same ECO lines and SIGNOFF OPEN on the ``tool:`` row alone; its
+clock skew at the slow corner on sign-off's extraction is 0.989 ns.
+

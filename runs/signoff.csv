@@ -17,23 +17,23 @@ roscoff,bench_workload_cycles,47218
 roscoff,bench_workload_dwell_samples,64
 roscoff,bench_workload_searches_done,1
 roscoff,bench_workload_searches_started,2
-roscoff,cell_area_um2,769674
+roscoff,cell_area_um2,769453
 roscoff,core_area_um2,3.11088e+06
 roscoff,die_area_um2,6.38289e+06
 roscoff,excepted_endpoints,1396
 roscoff,exceptions,20
-roscoff,hold_slack_ns,0.040863
+roscoff,hold_slack_ns,0.034796
 roscoff,max_delays_ns,10
 roscoff,multicycles,3
 roscoff,period_ns,10
-roscoff,power_mw,65.6394
+roscoff,power_mw,65.6484
 roscoff,search_phases_before_last_dwell,2040
 roscoff,search_phases_covered,2070
-roscoff,setup_slack_ns,0.090902
-roscoff,synth_cells,34937
-roscoff,timed_endpoints,53851
+roscoff,setup_slack_ns,0.130791
+roscoff,synth_cells,34772
+roscoff,timed_endpoints,53843
 roscoff,turnaround_cycles_spread,0
-roscoff,wire_length_um,2.55648e+06
+roscoff,wire_length_um,2.55847e+06
 roscoff_eco1,bench_acq0_access_percent,13.6
 roscoff_eco1,bench_acq1_access_percent,13.6
 roscoff_eco1,bench_correlator_cycles_per_sample,2

@@ -15,9 +15,8 @@ The picture shows the routed chip of release 1.1, the flow's final image of
 the ECO's database, with the SRAMs, the supply mesh and the pad ring. Run
 `signoff-7` (commit 0a7867d) drew it byte for byte as run `signoff-6` did,
 under whose name it is kept. `runs/eco1-cells.png` shows the ECO's 1,019
-cells along the SRAMs' pin edges. The release 2.0 layout of run `signoff-10`
-is `runs/signoff-10.png`, with its clock nets in `runs/signoff-10-clocks.png`;
-run `signoff-11` drew both again byte for byte.
+cells along the SRAMs' pin edges. The release 2.0 layout of run `signoff-12`
+is `runs/signoff-12.png`, with its clock nets in `runs/signoff-12-clocks.png`.
 
 ## Status
 
@@ -29,7 +28,10 @@ to D4): a held `epoch_in` level is no longer taken as an edge when a reset
 ends, the decoder's assertion no longer stops on a pair that specification
 5.2 drops, a datapath reset clears `dac_i`, `dac_q` and `epoch_out` on a
 sample-phase edge only, and clock insertion and skew are measured on the
-sign-off run's extraction of each corner. Since commit f43de8f the supply
+sign-off run's extraction of each corner. Since commit 91d47b7, from the
+edge at which `dp_rst_n` falls no event from the datapath sets its
+`IRQ_PENDING` bit (interface 5, design review D7), and the layout is new
+with that RTL. Since commit f43de8f the supply
 grids lay no vias inside the pad ring's cells (design review D6): pdngen had
 laid its own via arrays over the supply bond pads and the supply bands of
 every pad, on top of the cells' drawn vias, which broke the kit's Via4,
@@ -42,13 +44,15 @@ are expected to carry the same vias and faults; they were not rebuilt or
 run through the decks here. Release 1.1 stays the hand-off with this fault
 open on it (`signoff/pending`, `pad_vias_release_1_1`).
 
-Its latest release run is `signoff-11`, `make signoff` of commit f43de8f
-from a clean clone (`runs/signoff-11.rst`). It gave SIGNOFF OPEN, with the
+Its latest release run is `signoff-12`, `make signoff` of commit 21bfda4
+from a clean clone (`runs/signoff-12.rst`). It gave SIGNOFF OPEN, with the
 `routing:top_layer` tool row open and every other sign-off check passed,
-and 20 of its 22 project steps passed, `pad_ring_drc` among them. Its
-netlist, placement, timing and clock figures are those of run `signoff-10`
-of commit c3c5cd4 (`runs/signoff-10.rst`). The clock skew at the slow
-corner, 0.842 ns on sign-off's extraction against the 0.7 ns limit, is a
+and 20 of its 22 project steps passed, `pad_ring_drc` and the proof
+against release 1.0 among them. Since commit 21bfda4 the flow's timing
+ECO puts a buffer beside a driver whose output slew shows a long net on a
+path below the setup margin (`runs/runs.rst` note 10). The clock skew at the slow
+corner, 0.989 ns on sign-off's extraction against the 0.7 ns limit (0.842
+ns on the layout of `signoff-11`), is a
 miss of the project's own check, and the clock pads' own outputs are over
 the slew limit at the slow corner. Release 2.0 is therefore not signed off,
 the hand-off stays release 1.1, and the targets table further down holds
@@ -58,33 +62,34 @@ holds its ECO stage and configuration. The scripts, patch and sign-off
 configuration of ECO 1, which release 2.0 no longer needs, are kept in
 `eco/`, outside the build and CI, and run at that commit.
 
-The commits after f43de8f change only documents, run records and
+The commits after 21bfda4 change only documents, run records and
 `signoff/pending`. The state of release 2.0, with figures from run
-`signoff-11` unless the row names another run:
+`signoff-12` unless the row names another run:
 
 | Item | State | Figure |
 |---|---|---|
 | Sign-off | open | SIGNOFF OPEN; `routing:top_layer` is a `tool:` row, and `tests/check_layers.tcl` passes in its stead; sign-off's `drc` does not look inside the pads, bond pads, corners, I/O fillers and SRAMs, and `pad_ring_drc` runs the kit's decks inside the pad ring in its stead (not inside the SRAMs) |
-| Setup and hold | below release 1.1 | +0.091 ns (slow) and +0.041 ns (fast), against +0.165 and +0.062 ns; the timing ECO after routing took setup from -0.720 to +0.091 ns on the router's extraction |
-| Clock skew and insertion, sign-off's extraction | skew over its limit at the slow corner | slow 1.314 to 2.156 ns, skew 0.842 ns (limit 0.7, design target 0.5); fast 0.552 to 0.925 ns, skew 0.373 ns; every mode alike. Earliest the correlator bank's common gate copies (32 pins below 1.42 ns), latest five correlator taps north of ACQ0 (2.155 ns); the other sinks span 1.42 to 2.03 ns. Run `signoff-9` read 1.068 ns, from three tap wires routed round ACQ0. Release 1.1's 0.514 ns was read on the nominal extraction |
-| Clock slew at every tree pin, every corner and mode | open at the slow corner on the clock pads' outputs | `pad_clk/p2c` and `pad_spi_sclk/p2c` read 188.9 ps at the slow corner (the kit's input pad falls in no less than 208 ps into its smallest table load); every other tree pin at most 141.7 ps; typical at most 119.8 ps, fast 76.7 ps; sign-off's clock pin slew at the typical corner 80.5 ps |
+| Setup and hold | below release 1.1 | +0.131 ns (slow) and +0.035 ns (fast), against +0.165 and +0.062 ns; the timing ECO after routing took setup from -1.340 to +0.131 ns on its own extraction, with a buffer beside an `sg13g2_o21ai_1` that drove 1,130 um of wire round TB |
+| Clock skew and insertion, sign-off's extraction | skew over its limit at the slow corner | slow 1.291 to 2.280 ns, skew 0.989 ns (limit 0.7, design target 0.5); fast 0.543 to 0.989 ns, skew 0.446 ns; every mode alike. Earliest the correlator bank's common gate copies, latest the taps of correlators 11 to 20, behind a gate copy's leaf and four wire repeaters. Run `signoff-11` read 0.842 ns between the same groups on the layout before the RTL change, `signoff-9` 1.068 ns. Release 1.1's 0.514 ns was read on the nominal extraction |
+| Clock slew at every tree pin, every corner and mode | open at the slow corner on the clock pads' outputs | `pad_spi_sclk/p2c` and `pad_clk/p2c` read 188.9 and 188.8 ps at the slow corner (the kit's input pad falls in no less than 208 ps into its smallest table load); every other tree pin at most 141.7 ps; typical at most 119.8 ps, fast 76.7 ps; sign-off's clock pin slew at the typical corner 80.5 ps |
 | `epoch_in` held across a reset | done | bench run `range`: 0x0000100C after a soft reset and 0x0000115C after `rst_n` as due, 3 counts less with the earlier RTL; a real edge after the release still clears the counter |
 | Decoder pair in a running step | done | bench run `decoder`: pairs 1, 2 and 3 cycles after an accepted pair dropped, no stop; `dropped_pair_keeps_step` fails on a copy that restarts the step |
 | DAC and `epoch_out` through a datapath reset | done | every bench run checks the ports on the sample phase; runs `spi`, `bist` and `range` time the clear to W + 3 or W + 4 and the full `epoch_out` pulse; the earlier RTL fails them |
-| Function with `test_mode` low against release 1.0 | differs at exactly the listed registers | `release_equiv`: 14,241 of 14,268 points proved, the other 27 at the seven listed registers (the `epoch_in` synchronizer and edge history, `dac_i`, `dac_q`, `epoch_out` and the new `sample_phase_q`); `release_equiv_bad` and `release_equiv_list_bad` fail as required |
+| Datapath events at the edge at which `dp_rst_n` falls | done | bench run `range`: a soft reset at W = S(e') with every interrupt enabled leaves `status_irq` low and `IRQ_PENDING` and the range tags at 0; the RTL before commit 91d47b7 fails it (`status_irq` rose, `IRQ_PENDING` 0x100) |
+| Function with `test_mode` low against release 1.0 | differs at exactly the listed entries | `release_equiv`: 14,241 of 14,276 points proved, the other 35 at the eight listed entries (the `epoch_in` synchronizer and edge history, `dac_i`, `dac_q`, `epoch_out`, the new `sample_phase_q`, and `irq_events`, the set terms of `IRQ_PENDING`); `release_equiv_bad` and `release_equiv_list_bad` fail as required |
 | Test bypass in the RTL, parity on the requests and the gated pins | done | `make read_select_test`: 3,248 vectors match the table; the copy without the request tap fails on exactly bit 15 (31 on TB) of each wrapper |
 | Bypass taps on the macro pin nets | done | `scan_sim_final`: no flip-flop masked, 697 of 697 SRAM pins and 14 of 14 enable requests observed; `scan_cut` and `scan_cut_request` each name their one cut |
-| Spare cells, utilization | done | 65 groups, 845 cells; utilization 52.96% at placement (52.54% without spares, bound 53%) |
-| Antenna | done | no net over its ratio, no diode needed after routing |
-| Mutants, coverage | at the bar | 26 of 30 caught (bar 26), 18 of 20 in control; 99.42% of lines and 99.03% of branches; survivors 1, 11, 28, 32, 92 and 101 as in `runs/bench-mutants.rst`; 1, 11 and 92 are proved from reset by the scripts of commit a3b9a59, 28 is caught by `read_select_test`, 32 and 101 are argued, not proved |
-| IR drop, power | done (estimates) | VDD 0.31%, VSS 0.28%; 65.64 mW in the workload window |
+| Spare cells, utilization | done | 65 groups, 845 cells; utilization 52.94% at placement (52.51% without spares, bound 53%) |
+| Antenna | done | no net over its ratio; the flow's antenna stage added 2 diodes after routing |
+| Mutants, coverage | at the bar | 26 of 30 caught (bar 26), 17 of 20 in control; 99.42% of lines and 99.03% of branches; survivors 1, 11, 13, 28, 92, 101 and 104 as in `runs/bench-mutants.rst` section 7 (32 in place of 13 in the run on commit 30083c4); 1, 11 and 92 are proved from reset by the scripts of commit a3b9a59, 28 is caught by `read_select_test`, 13 was proved equivalent by the tool in one run and not in the other, 32, 101 and 104 are argued, not proved; 104, `tag_pulse` never reset, survives since the events are masked through a datapath reset |
+| IR drop, power | done (estimates) | VDD 0.31%, VSS 0.28%; 65.65 mW in the workload window |
 | The kit's decks inside the pad ring, which sign-off reads as black boxes | done | `pad_ring_drc`: no marker of the project's shapes in the pad ring on the kit's main and maximal decks; the ring's cells give Pad.fR (922), Pad.d1R (135) and Pad.kR (10,656) by themselves, listed and not counted; the GDS of commit 1430f3a gave 487,700 on the main deck (run `t31-old`, first V4.a at (73.583, 1215.582) um); `pad_ring_drc_bad` fails on a Via4 array over one bond pad |
 
 | Release | Commit | Run | Contents |
 |---|---|---|---|
 | 1.0 | 781e413 | `signoff-5` | first tape-out |
 | 1.1 | 0a7867d | `signoff-7` | release 1.0 with ECO 1 (SRAM read bypass in test mode) |
-| 2.0 | main, in progress | `signoff-11` (f43de8f): SIGNOFF OPEN, clock skew over its limit | bypass in the RTL, spare cells, clock leaves rebuilt, reset and DAC corrections, no grid vias inside the pad ring's cells |
+| 2.0 | main, in progress | `signoff-12` (21bfda4): SIGNOFF OPEN, clock skew over its limit | bypass in the RTL, spare cells, clock leaves rebuilt, reset, DAC and interrupt corrections, no grid vias inside the pad ring's cells |
 
 Release 1.1 is release 1.0 with ECO 1, which made the logic on both sides
 of the seven SRAMs testable by scan (`doc/eco1.rst`): while `test_mode` is
@@ -113,7 +118,7 @@ same result.
 
 The figures below come from the `roscoff_eco1` half of run `signoff-7`
 unless the run column says otherwise. `runs/signoff.csv` now holds the
-figures that runs `signoff-10` and `signoff-11` recorded for release 2.0; release 1.1's are in
+figures that run `signoff-12` recorded for release 2.0; release 1.1's are in
 that file at commit 0a7867d.
 `runs/signoff-6.rst` compares them with release 1.0.
 
@@ -160,7 +165,7 @@ Flat timing across levels does not apply: the chip is one flat level, and
 bond-pad port pins on TopMetal2 as nets above Metal5; it stands as a `tool:`
 row in `signoff/pending`, and `tests/check_layers.tcl` (`make check_layers`)
 checks in its stead that no signal wire or via lies above Metal5. The
-command (1.6d) judged it again in runs `signoff-9`, `signoff-10` and `signoff-11` with the
+command (1.6d) judged it again in runs `signoff-9` to `signoff-12` with the
 same 53 nets.
 
 Open items of release 1.1 and where release 2.0 stands on them: the
@@ -171,7 +176,7 @@ production test (specification 10.2). A wrapper's pins are observed only by
 patterns that load its `read_pending_q` with 1. The clock leaf of correlator
 tap[9] reached around SRAM ACQ0 (131 ps typical, 166 ps slow); release 2.0
 splits such leaves, and its tree pins below the clock pads meet 150 ps at
-every corner in run `signoff-10`. The north band and the range
+every corner in run `signoff-12`. The north band and the range
 counter have no placement region, since a region over the band acted as a
 fence in trial `fp1` (`runs/trial-fp1.rst`). Hold at the SRAMs' data inputs
 rests on the SRAMs' Liberty hold times, so its margin is an estimate. The
@@ -180,9 +185,10 @@ the release 2.0 runs measure every mode with `port_windows`, and the notes
 take those tables once release 2.0 is the hand-off. Of the mutant survivors of the
 release 2.0 draw, 1, 11 and 92 are proved from reset by the proof scripts
 of commit a3b9a59, which are not on the main line (11 at the register
-file's output only), and 32 and 101 are
-argued unobservable and not proved (`runs/bench-mutants.rst` section 6,
-design review P4).
+file's output only), and 32, 101 and 104 are
+argued unobservable and not proved (`runs/bench-mutants.rst` sections 6
+and 7, design review P4); 13 is proved equivalent by the mutants check in
+some runs only.
 
 ## Release 1.0
 
@@ -268,5 +274,5 @@ It lists each step's result in `build/signoff/summary.txt` and fails if any
 step failed. With `SIGNOFF_FLAGS=--record` the sign-off run writes its
 figures to `runs/signoff.csv`. Release 2.0 has been through it in runs
 `signoff-8` (`runs/signoff-8.rst`), `signoff-9` (`runs/signoff-9.rst`),
-`signoff-10` (`runs/signoff-10.rst`) and `signoff-11`
-(`runs/signoff-11.rst`).
+`signoff-10` (`runs/signoff-10.rst`), `signoff-11`
+(`runs/signoff-11.rst`) and `signoff-12` (`runs/signoff-12.rst`).
