@@ -71,7 +71,7 @@ The commits after 21bfda4 change only documents, run records and
 | Sign-off | open | SIGNOFF OPEN; `routing:top_layer` is a `tool:` row, and `tests/check_layers.tcl` passes in its stead; sign-off's `drc` does not look inside the pads, bond pads, corners, I/O fillers and SRAMs, and `pad_ring_drc` runs the kit's decks inside the pad ring in its stead (not inside the SRAMs) |
 | Setup and hold | below release 1.1 | +0.131 ns (slow) and +0.035 ns (fast), against +0.165 and +0.062 ns; the timing ECO after routing took setup from -1.340 to +0.131 ns on its own extraction, with a buffer beside an `sg13g2_o21ai_1` that drove 1,130 um of wire round TB |
 | Clock skew and insertion, sign-off's extraction | skew over its limit at the slow corner | slow 1.291 to 2.280 ns, skew 0.989 ns (limit 0.7, design target 0.5); fast 0.543 to 0.989 ns, skew 0.446 ns; every mode alike. Earliest the correlator bank's common gate copies, latest the taps of correlators 11 to 20, behind a gate copy's leaf and four wire repeaters. Run `signoff-11` read 0.842 ns between the same groups on the layout before the RTL change, `signoff-9` 1.068 ns. Release 1.1's 0.514 ns was read on the nominal extraction |
-| Clock slew at every tree pin, every corner and mode | open at the slow corner on the clock pads' outputs | `pad_spi_sclk/p2c` and `pad_clk/p2c` read 188.9 and 188.8 ps at the slow corner (the kit's input pad falls in no less than 208 ps into its smallest table load); every other tree pin at most 141.7 ps; typical at most 119.8 ps, fast 76.7 ps; sign-off's clock pin slew at the typical corner 80.5 ps |
+| Clock slew at every tree pin, every corner and mode | open at the slow corner on the clock pads' outputs | `pad_spi_sclk/p2c` and `pad_clk/p2c` read 188.9 and 188.8 ps at the slow corner (the kit's input pad falls in no less than 208 ps into its smallest table load); every other tree pin at most 141.7 ps; typical at most 119.8 ps, fast 76.7 ps; sign-off's clock pin slew at the typical corner 83.6 ps |
 | `epoch_in` held across a reset | done | bench run `range`: 0x0000100C after a soft reset and 0x0000115C after `rst_n` as due, 3 counts less with the earlier RTL; a real edge after the release still clears the counter |
 | Decoder pair in a running step | done | bench run `decoder`: pairs 1, 2 and 3 cycles after an accepted pair dropped, no stop; `dropped_pair_keeps_step` fails on a copy that restarts the step |
 | DAC and `epoch_out` through a datapath reset | done | every bench run checks the ports on the sample phase; runs `spi`, `bist` and `range` time the clear to W + 3 or W + 4 and the full `epoch_out` pulse; the earlier RTL fails them |
